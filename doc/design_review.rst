@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets, clock, reset and
+power plans, and the design's own hazards. A second pass added C1 to C3. Each
+row gives the failing case, its severity, the fix now in the plan or the
+interface document, and the testbench run or flow run that covers it. Runs
+named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Clock gates close during reset. The controllers reach idle at the
+       first edge, so a gated flop never sees a reset edge and a result valid
+       can stay unknown, or start from a stale 1 and send a false sample beat.
+     - Every clock gate's enable is also asserted while its domain is in
+       reset and during the clear sweep.
+     - Four-state reset simulation (no control output unknown after reset);
+       gate-level runs from random starts.
+   * - R2
+     - high
+     - Utilization counted over the core outside the macros gave a strip only
+       4.8 um taller than the 84 um macro columns, with no room for rows.
+     - Utilization is cells plus macros over the core, as the placement check
+       and the floorplan command count it.
+     - Floorplan check in CI; outline derived at RTL freeze.
+   * - R3
+     - medium
+     - The swap was not tied to a commit: a second commit during the first
+       window's load gave that window the second geometry, and samples read
+       and wrote the wrong pixels with no flag.
+     - A commit fills a one-entry slot; the swap waits for it and empties it;
+       geometry writes and commits while it is full return ``apb_pslverr``;
+       ``STATUS`` shows the slot and a commit count.
+     - ``test=commits``: a commit during a load, a late commit, writes while
+       the slot is full.
+   * - R4
+     - medium
+     - A port took one beat after its reset asserted: the registered ready
+       still read 1 at the next edge, and the beat was lost in reset.
+     - Each ready output is forced low by its domain's reset through one gate
+       before the pin.
+     - ``test=resets``: each reset alone in mid-traffic with valid held high;
+       no beat taken while ready is 0.
+   * - R5
+     - medium
+     - A core reset alone left the APB handshakes half done: a counter read
+       waited for the whole reset, and a commit was lost or kept depending on
+       timing that software cannot see.
+     - The core's reset and sweep state reaches the APB domain: counter reads
+       end at once with ``apb_pslverr``, a commit in progress is dropped and
+       ``RECOMMIT`` is set.
+     - ``test=resets``: a counter read and a commit during a core reset, an
+       access in the first cycle after each reset.
+   * - R6
+     - medium
+     - Registering the ready inputs of the output streams halved them: a
+       window drained in 2,048 cycles.
+     - An output stream's ready input drives its output register's load
+       enable directly; input streams use a registered ready and a two-entry
+       skid buffer.
+     - ``test=workload`` figures; ``test=backpressure`` with ready toggling
+       every cycle and at random.
+   * - R7
+     - medium
+     - Two output-gradient buffers gave no slack for one-sample queries: the
+       coefficient chain and slot start used exactly the 32 cycles of two
+       samples.
+     - Three output-gradient buffers.
+     - ``test=single``: one-sample queries at 97% of the bank bound or more.
+   * - R8
+     - medium
+     - The ECO budget did not close: with the 870 MHz build repaired to zero
+       slack, every endpoint within 38 ps fails at 900 MHz, which takes more
+       than the 4% of instances allowed.
+     - The 870 MHz flow repairs setup with a 20 ps margin; SLVT at most 20%
+       at 870 MHz; the ECO locks unchanged cells during legalization.
+     - ECO round log and the 900 MHz sign-off run (not run yet).
+   * - R9
+     - low
+     - The size limit lets synthesis reach three times the planned cells.
+     - None. The limit is a ceiling; the placed count is compared with 52,000
+       in the README, and the outline fixed at RTL freeze bounds the area.
+     - README size row.
+   * - C1
+     - medium
+     - An asynchronously asserted reset reaches synchronously reset flops at
+       different times. An APB reset just before the edge that raises the
+       commit request clears the geometry but not the request, and the core
+       takes the cleared geometry. A stream ready can also fall in mid-cycle.
+     - The reset synchronizer's output passes two further unscanned flops
+       before any use, ready gating and clock-gate enables included, so
+       assertion and release are both synchronous and timed.
+     - Reset paths timed as ordinary paths in sign-off; ``test=resets``:
+       APB reset asserted around a commit.
+   * - C2
+     - medium
+     - A commit request still high after a core reset refilled the slot with
+       the discarded geometry, and the next window ran with it.
+     - After a core reset the core takes no commit until the clear sweep has
+       ended and it has seen the request low. The APB side refuses commits
+       while ``CORE_RESET`` is 1.
+     - ``test=resets``: a commit request held across a core reset.
+   * - C3
+     - medium
+     - A core reset in mid-transfer left the streams out of step with
+       neighbours that were not reset: a held load beat landed at address 0
+       and every later window shifted.
+     - A core reset aborts all four streams, neighbours restart at a first
+       beat, and a load whose last beat is not beat 511 is rejected and
+       counted in ``LOAD_ERRORS``.
+     - ``test=resets`` (load cut at beat 200, drain cut mid-way);
+       ``test=protocol`` (early and missing ``s_val_last``).

@@ -1,0 +1,333 @@
+dab_engine plan
+===============
+
+``dab_engine`` computes the backward pass of multi-scale deformable attention
+for one 32-channel head, over a resident value window of up to 128 pixels on
+four feature levels. It is one flat block in ASAP7 with 12 SRAM macros. The
+core clock runs at 870 MHz (1.1494 ns) in the first revision and at 900 MHz
+(1.1111 ns) in the second, which is a timing ECO on the frozen layout of the
+first. The ports, beat formats and registers are in the interface document.
+
+Data flow
+---------
+
+Each sample passes the front end, four lanes and the scalar unit. The front
+end turns the location into four corners, their bilinear weights and bank
+addresses. Corner k lands in the lane whose bank matches its pixel parity, so
+the four corners of a sample always fall in four different lanes. Each lane
+reads its corner's 32 value channels, forms the dot sum with the output
+gradient, and adds coefficient times output gradient into its gradient bank.
+The scalar unit combines the four dot sums into the three sample gradients.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Count
+     - Function
+   * - ``dab_query_in``
+     - 1
+     - Query stream intake, parser, three output-gradient buffers, sample queue, output-gradient broadcast
+   * - ``dab_front_end``
+     - 1
+     - Location to corners, weights, coefficients, flags and lane commands; issues one sample per slot
+   * - ``dab_lane``
+     - 4
+     - One bank parity: ``dab_gather``, ``dab_dot``, ``dab_scatter`` and the lane's three macros
+   * - ``dab_scalar``
+     - 1
+     - Attention-weight and location gradients from the four dot sums
+   * - ``dab_sample_out``
+     - 1
+     - Result buffer and north output register
+   * - ``dab_value_load``
+     - 1
+     - Value load intake, beat count, writes to the shadow buffer
+   * - ``dab_drain``
+     - 1
+     - Drain reads in bank order, drain buffer and south output register
+   * - ``dab_window_ctl``
+     - 1
+     - Clear sweep, swap, window end and drain sequencing
+   * - ``dab_regs``
+     - 1
+     - APB4 register file and the APB sides of both handshakes
+   * - ``dab_cfg_sync``, ``dab_cnt_sync``
+     - 1 each
+     - Core sides of the commit and counter handshakes
+   * - ``dab_sram_value``, ``dab_sram_grad``
+     - 8, 4
+     - Macro wrappers
+   * - ``dab_clock_gate``, ``dab_sync``, ``dab_reset_sync``
+     - --
+     - Clock gate, two-flop synchronizer and reset synchronizer wrappers
+
+Slots
+-----
+
+The lanes run in lockstep. A sample occupies all four lanes for one slot of
+32 / ``CHANNELS_PER_CYCLE`` cycles (16 at 2). Slots start on even cycles of a
+free-running phase bit. A flagged sample (invalid or out of window) still
+takes a slot, with every lane disabled, so that results leave in sample order.
+
+In slot cycle i the output-gradient broadcast carries channels
+``CHANNELS_PER_CYCLE * i`` onwards. A lane reads value word w at slot cycle
+2w (CPC 2) and gradient word w at an even cycle, and writes the gradient word
+five cycles after its read. Two scatter accesses of one lane to one word are
+therefore at least 16 cycles apart, so no read meets a write in flight. An
+assertion in each scatter unit checks this.
+
+The front end starts a slot when the previous slot ends, a prepared sample
+waits, the window is active, and the sample output buffer has a free entry for
+the result.
+
+Arithmetic
+----------
+
+Every operation is IEEE 754 binary32 with round to nearest, ties to even,
+with the following rules. The reference model applies exactly the same ones,
+and its results are bit-exact with the RTL.
+
+- A subnormal operand is read as zero of the same sign. BF16 becomes FP32 by
+  appending 16 zero bits.
+- The exact result is rounded to 24 significant bits with an unbounded
+  exponent. A rounded result below 2^-126 in magnitude becomes zero with the
+  sign of the result. One of 2^128 or more becomes infinity.
+- An exact zero sum is +0, except that (-0) + (-0) is -0. a - b is a + (-b).
+- Any NaN operand, infinity minus infinity, and zero times infinity give the
+  canonical NaN 0x7FC00000.
+
+For a sample of level l with map width W and height H, location
+(``loc_x``, ``loc_y``) and attention weight A (written ``mul``, ``add``,
+``sub`` for the rounded operations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - x
+     - ``sub(mul(loc_x, W), 0.5)``; y alike with H
+   * - x0
+     - floor(x), clamped to -2 .. 16,384; an infinite x clamps
+   * - lx
+     - x - floor(x), exact; 0 when abs(x) >= 2^23 or x is infinite
+   * - hx
+     - ``sub(1.0, lx)``; ly, hy alike
+   * - corner k = (dy, dx)
+     - pixel (x0 + dx, y0 + dy), on the map when 0 <= X < W and 0 <= Y < H
+   * - w_00, w_01, w_10, w_11
+     - ``mul(hy, hx)``, ``mul(hy, lx)``, ``mul(ly, hx)``, ``mul(ly, lx)``
+   * - c_k
+     - ``mul(A, w_k)``
+   * - p_i (dot, i = 0 .. 15)
+     - ``add(mul(g_2i, v_2i), mul(g_2i+1, v_2i+1))``
+   * - S_j (j = 0 .. 3)
+     - ``add(add(add(p_j, p_j+4), p_j+8), p_j+12)``; the first term is taken as it is, not added to zero
+   * - D_k
+     - ``add(add(S_0, S_1), add(S_2, S_3))``; +0 for a corner off the map
+   * - attention-weight gradient
+     - ``add(add(mul(w_00, D_00), mul(w_01, D_01)), add(mul(w_10, D_10), mul(w_11, D_11)))``
+   * - x gradient
+     - ``mul(mul(A, W), add(mul(hy, sub(D_01, D_00)), mul(ly, sub(D_11, D_10))))``
+   * - y gradient
+     - ``mul(mul(A, H), add(mul(hx, sub(D_10, D_00)), mul(lx, sub(D_11, D_01))))``
+   * - gradient word update, channel c of corner k
+     - ``G = add(G, mul(c_k, g_c))``
+
+A sample whose ``loc_x`` or ``loc_y`` is NaN or infinite is invalid. A sample
+with a corner on the map and outside the window is out of window. Both return
++0 for all three gradients and write nothing. Otherwise a corner off the map
+reads as zero (D_k = +0) and is not written. Within a gradient word, sample
+contributions are added in sample order.
+
+Internal interfaces
+-------------------
+
+These are the boundaries between the front end, the lanes and the scalar unit
+on one side and the stream, window and register logic on the other.
+``CPC`` stands for ``CHANNELS_PER_CYCLE``. All signals are in the core domain
+and every valid is reset; data is not.
+
+.. list-table:: ``dab_query_in`` to ``dab_front_end``: samples
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``smp_valid``, ``smp_ready``
+     - 1, 1
+     - Handshake
+   * - ``smp_window_end``
+     - 1
+     - A window-end token; the other fields are don't care
+   * - ``smp_loc_x``, ``smp_loc_y``
+     - 32, 32
+     - FP32 location
+   * - ``smp_weight``
+     - 16
+     - BF16 attention weight
+   * - ``smp_level``
+     - 2
+     - Level
+   * - ``smp_buffer``
+     - 2
+     - Output-gradient buffer of the query (0 to 2)
+   * - ``smp_tag``, ``smp_index``, ``smp_last``
+     - 16, 4, 1
+     - Query tag, sample index, last sample of the query
+
+.. list-table:: ``dab_front_end`` to lanes (the same to all four, each lane picks its own fields)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``cmd_valid``
+     - 1
+     - Slot start, one cycle, on an even cycle
+   * - ``cmd_window_end``
+     - 1
+     - With ``cmd_valid``: no sample; the lanes answer ``lane_retired`` once every earlier write has retired
+   * - ``cmd_enable``
+     - 4
+     - Per lane: gather and scatter this corner
+   * - ``cmd_pixel``
+     - 4 x 5
+     - Per lane: pixel index in the bank
+   * - ``cmd_coef``
+     - 4 x 32
+     - Per lane: coefficient c_k, FP32
+   * - ``bcast_valid``
+     - 1
+     - Output-gradient channels present, from ``dab_query_in``
+   * - ``bcast_data``
+     - 16 CPC
+     - Channels CPC i to CPC i + CPC - 1 in slot cycle i, BF16
+
+The front end asks ``dab_query_in`` for the broadcast with ``issue_valid``,
+``issue_buffer`` (2) and ``issue_release`` (the query's last sample, which
+frees the buffer after the slot). ``bcast_valid`` starts in the cycle after
+``issue_valid``, and the front end raises ``cmd_valid`` in that same cycle, so
+command and channels leave the center aligned. The top inserts the same
+number of register stages (``LANE_STAGES``) on every lane's inputs and
+outputs, so the lanes stay in lockstep.
+
+.. list-table:: Lane ports besides the command
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``active_buffer``
+     - in
+     - 1
+     - Value buffer that gathers read
+   * - ``load_valid``, ``load_buffer``, ``load_addr``, ``load_data``
+     - in
+     - 1, 1, 8, 64
+     - Value write into the shadow buffer
+   * - ``drain_valid``, ``drain_addr``
+     - in
+     - 1, 8
+     - Drain read of a gradient word; the lane writes +0 there one cycle later
+   * - ``drain_data_valid``, ``drain_data``
+     - out
+     - 1, 128
+     - Drained word, a fixed number of cycles after ``drain_valid``
+   * - ``clear_valid``, ``clear_addr``
+     - in
+     - 1, 8
+     - Clear-sweep write of +0
+   * - ``dot_valid``, ``dot_sum``
+     - out
+     - 1, 32
+     - D of the lane's corner, once per sample slot (+0 when disabled)
+   * - ``lane_retired``
+     - out
+     - 1
+     - Answer to a window-end command
+   * - ``lane_active``
+     - in
+     - 1
+     - Clock-gate enable request from the window logic (reset, sweep, drain, load)
+
+.. list-table:: ``dab_front_end`` to ``dab_scalar`` and the scalar result
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``side_*``
+     - --
+     - Per issued sample, in order: w_00 .. w_11, hx, lx, hy, ly, ``mul(A, W)``, ``mul(A, H)``, x0 and y0 parity, flags, tag, index, last
+   * - ``res_valid``
+     - 1
+     - Result to ``dab_sample_out``
+   * - ``res_data``, ``res_last``
+     - 128, 1
+     - The sample gradient beat as it leaves the engine
+   * - ``issue_valid``
+     - 1
+     - From the front end, one per sample (not for a window end): ``dab_sample_out`` counts it against its free entries
+   * - ``issue_allow``
+     - 1
+     - To the front end: the window is active and the result buffer has room
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.1494 ns (1.1111 ns after the ECO)
+     - 10 ns
+     - 35 ps, 8 ps
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - 300 ps, 8 ps
+
+The two clocks are asynchronous. In ``func`` mode ``scan_en`` and
+``test_mode`` are 0, in ``shift`` mode both are 1. Timing is signed off at SS
+(0.63 V, 100 C) for setup and hold and at FF for hold, with 5% on-chip
+variation on cells and nets and 10% on the SRAM macros, whose only timing view
+is typical.
+
+Only two kinds of signal cross between the domains. Configuration crosses
+from APB to core, and counter snapshots from core to APB, over four-phase
+request and acknowledge handshakes whose request and acknowledge pass
+two-flop synchronizers. The data of each is held stable by the protocol while
+the request is high, so it crosses as qualified data. The core's reset and
+sweep state crosses to the APB domain through one more synchronizer.
+
+Each reset pin passes a two-flop synchronizer whose flops assert
+asynchronously, and then two plain flops, so the domain's reset is asserted
+and released on its own clock and every reset path is timed. The
+synchronizer's flops are the only ones with an asynchronous reset and are not
+scanned. In ``test_mode`` the synchronizer is bypassed. Every other flop
+resets synchronously, so every flop has a scan equivalent.
+
+Clock gates (``ICGx1``, test enable from ``scan_en``) stop each lane, the
+front end, the scalar unit and the query intake buffers when idle. Each
+gate's enable is also asserted while its domain is in reset and during the
+clear sweep, because the flops behind it reset synchronously and need clock
+edges to do so.
+
+Full scan has 16 chains. Chain 0 holds the APB-clock flops, chains 1 to 15
+the core-clock flops, balanced in length and stitched in placement order
+after global placement. ASAP7's scan flop has only an inverted output, so
+the data inverts at each element of a chain. No chain ends on a synchronizer's
+first stage.
+
+The design is one flat level. There is no hierarchy of hardened blocks, so
+flat timing across levels does not apply.

@@ -1,0 +1,76 @@
+# dab_engine: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned 52,000 placed cells; a ceiling at twice that, since synthesis settings alone move the count by half
+cells = 104000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x128 = 6.0
+
+# core clock
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.1494
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# apb clock
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# north edge, attention unit
+[[timing.port]]
+name = "n_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+# south edge, l2 slice
+[[timing.port]]
+name = "s_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+# west edge, apb
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+# every other port, and every port in scan shift
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+# sustained sample rate against the bank bound of 32 / CHANNELS_PER_CYCLE cycles a sample
+[[goal]]
+figure = "bench_sample_rate_pct"
+min = 97.0
