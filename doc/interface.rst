@@ -254,7 +254,7 @@ last sample.
 
 A sample with bit 116 or 117 set returns +0 in all three gradients and
 writes nothing. Bit 118 alone changes nothing: the off-map corners read as
-zero and are not written. Bit 117 is 0 when bit 116 is 1.
+zero and are not written. Bits 117 and 118 are 0 when bit 116 is 1.
 
 Value load stream (south, in)
 -----------------------------

@@ -111,7 +111,8 @@ For a sample of level l with map width W and height H, location
    * - x0
      - floor(x), clamped to -2 .. 16,384; an infinite x clamps
    * - lx
-     - x - floor(x), exact; 0 when abs(x) >= 2^23 or x is infinite
+     - ``sub(x, floor(x))``, rounded like every other operation (exact for
+       x >= 0, and for x < 0 it can round up to 1.0); 0 when x is infinite
    * - hx
      - ``sub(1.0, lx)``; ly, hy alike
    * - corner k = (dy, dx)
