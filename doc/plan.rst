@@ -332,3 +332,147 @@ first stage.
 
 The design is one flat level. There is no hierarchy of hardened blocks, so
 flat timing across levels does not apply.
+
+Floorplan
+---------
+
+The die is a strip of aspect 3.5 with its long edges north and south, between
+the attention unit and the L2 slice. Starting utilization is the synthesized
+standard-cell area, every flop counted as its scan twin, plus the macro area
+(11,236 um2), over the core area, at 52%. The core is inset 2.16 um from the
+die edge, a common multiple of the row height and the M4 pitch, so that macro
+pins land on tracks. The floorplan script derives the outline from the
+netlist it reads; the outline is fixed at RTL freeze.
+
+From west to east the strip holds the register file, lanes 0 and 1, the
+center, and lanes 2 and 3. A lane is a column of its two value macros
+(mirrored, pins facing east), a channel for its logic, and a column of its
+gradient macro (unrotated, pins facing west). The columns are 84 um tall and
+flush with the south core edge, and neighbouring lanes stand back to back.
+The channel, the register file's column and the center are sized for the
+same cell density, the lanes counting the rows above their macros. Global
+placement holds each lane's logic and the register file inside their columns,
+and the fences are removed before detailed placement so that clock, port and
+repair buffers can go anywhere.
+
+.. list-table:: Figures of run ``p01`` (CPC 2; recomputed at RTL freeze)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell area with scan twins, macro area
+     - 12,979.8 um2, 11,235.8 um2
+   * - Core, die
+     - 408.7 by 113.9 um, 413.0 by 118.3 um
+   * - Rows above the macro columns
+     - 28.9 um
+   * - Lane width
+     - 56.5 um (two 16.72 um columns and a 23.1 um channel)
+   * - Center width
+     - 177.9 um
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - North, above the center
+     - ``n_qry_*``, ``n_sgr_*``
+     - 262
+   * - South, below the center
+     - ``s_val_*``, ``s_drn_*``
+     - 262
+   * - West
+     - ``apb_*``, clocks, resets, ``scan_*``, ``test_mode``
+     - 126
+
+North and south pins are on M5 at a pitch of 0.288 um, with the handshakes
+innermost, so each edge needs 75.2 um of the center. West pins are on M4:
+APB at the top, ``core_clk`` and ``core_rst_n`` at mid-height, where the clock
+trunk starts, and the test pins below.
+
+Broadcasts to the lanes (the output-gradient channels and the lane commands)
+and the lanes' results pass ``LANE_STAGES`` (2) register stages, equal for
+every lane so that the lanes stay in lockstep. The farthest lane is about
+200 um from the center. A repeater goes in where a wire's own delay reaches a
+buffer's, about 130 um on M4 and M5 at SS, which is the optimum given in
+the review of interconnect optimization techniques, section 3 (Repeater
+Insertion).
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width and pitch (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018, rows
+     - Cell rails
+   * - M5
+     - vertical
+     - 0.216 at 10.8
+     - Core straps
+   * - M5 over macros
+     - vertical
+     - 0.216 at 5.4
+     - Macro straps over the macros' M4 rails
+   * - M6
+     - horizontal
+     - 0.288 at 10.8
+     - Core straps
+   * - M7
+     - vertical
+     - 0.544 at 10.8
+     - Core straps
+   * - M8
+     - horizontal
+     - 1.6 at 10.8
+     - Supply pins, fed by the cluster's grid
+
+The static drop budget is 2% of 0.7 V, 14 mV per rail. The grid was sized for
+4 uA/um2 of logic current (twice the estimate from the placed design at 20%
+activity) and 6.1 uA/um2 over the macros (3 mW per value macro, 6 mW per
+gradient macro). Summed level by level (rails 0.9 mV, vias from M2 to M5
+0.6 mV, M5 1.3 mV, M6 0.8 mV, M7 0.5 mV, upper vias 2.4 mV) that gives about
+6.5 mV, under half the budget. The placed design of run ``p01`` read 7.5 mV on
+VDD and 8.1 mV on VSS (1.1% and 1.2%) at 87.8 mW in the flow's own estimate;
+the sign-off figure comes from the workload's activity after routing. Vias
+between M6 and M8 use a cut pitch of 0.34 um by 0.08 um, which keeps the
+deck's via spacing.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 870 MHz
+     - 900 MHz
+   * - Period
+     - 1,149.4 ps
+     - 1,111.1 ps
+   * - Setup uncertainty
+     - 35 ps
+     - 35 ps
+   * - North port delay (40%)
+     - 459.8 ps
+     - 444.4 ps
+   * - South port delay (50%)
+     - 574.7 ps
+     - 555.6 ps
+   * - Left for logic, register to register (5% OCV, flop overhead about 80 ps)
+     - about 975 ps
+     - about 940 ps
+
+Every data and valid port is registered next to its pin, so a north port path
+has 655 ps and a south one 540 ps at 870 MHz for its pin wire and one gate.
+The 900 MHz step removes 38 ps from every path, so the 870 MHz flow repairs
+setup with a 20 ps margin, and SLVT is held to 20% of cells there, leaving
+the ECO room under the 25% limit.

@@ -1,5 +1,7 @@
 set design dab_engine
+# stage databases, build/flow unless FLOW_DIR names another folder
 set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set func_sdc constraints/dab_engine_func.sdc
@@ -57,7 +59,7 @@ set place_density 0.62
 set place_seed 1
 
 # a repeater where a wire's own delay, 0.38 r c l^2, reaches a buffer's (about 25 ps at SS),
-# which is where Interconnect Optimization Techniques (a review), section 3, puts the optimum;
+# which is where the review of interconnect optimization techniques, section 3 (repeater insertion), puts the optimum;
 # with M4 and M5 at 20 ohm and 0.18 fF per um that is some 130 um
 set max_wire_length 130
 

@@ -1,5 +1,5 @@
 module dab_engine #(
-  parameter int CHANNELS_PER_CYCLE = 2,
+  parameter int CHANNELS_PER_CYCLE = 1,
   parameter int LANE_STAGES = 2
 ) (
   input  logic         core_clk,

@@ -2,6 +2,9 @@
 
 module dab_tb;
 
+  // the design's setting, which fixes the bank bound of 32 / CHANNELS_PER_CYCLE cycles a sample
+  localparam int CHANNELS_PER_CYCLE = 1;
+
   localparam int LOAD_DEPTH = 4096;
   localparam int QUERY_DEPTH = 4096;
   localparam int RESULT_DEPTH = 2048;
@@ -680,7 +683,7 @@ module dab_tb;
     longint cycles;
     real rate;
     cycles = last_drain_cycle - first_query_cycle;
-    rate = 100.0 * 16.0 * real'(info(0, 10)) / real'(cycles - 1024 * windows);
+    rate = 100.0 * real'(32 / CHANNELS_PER_CYCLE) * real'(info(0, 10)) / real'(cycles - 1024 * windows);
     if (prefix == "")
       $display("FIGURE cycles %0d", cycles);
     $display("FIGURE %ssample_rate_pct %0.2f", prefix, rate);
@@ -1084,9 +1087,9 @@ module dab_tb;
       $fatal(1, "missing test data");
     end
     if (test_name == "workload" || test_name == "single")
-      watchdog_us = 60.0;
-    else if (test_name == "backpressure")
       watchdog_us = 120.0;
+    else if (test_name == "backpressure")
+      watchdog_us = 240.0;
     $display("run %s seed %0d, core clock %0.4f ns", test_name, seed, period_ns);
 
     // both resets at once, long enough for each domain
