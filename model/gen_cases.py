@@ -1,3 +1,4 @@
+import math
 import os
 import random
 import struct
@@ -405,8 +406,126 @@ def edge():
         chunks.append(Query(tag, random_gradient(rng), [mixed_sample(rng, layouts[2], rng.randrange(4), random_bf16(rng, 118, 128)) for _ in range(16)]))
         tag += 1
     queries.append(beats_of(rng, chunks))
+
+    # window 3: corners that isolate one lane, with special dot sums, and floor inputs in every binade
+    special = random.Random(313)
+    layouts.append(Layout([(8, 8, 0, 0, 8, 8), (6, 4, 0, 0, 6, 4), (16383, 16383, 0, 0, 4, 4), (1, 1, 0, 0, 2, 2)], special))
+    loads.append(values_load(special))
+    queries.append(beats_of(special, arithmetic_queries(special, layouts[3], loads[3], tag)))
     case.segment(layouts, loads, queries)
     return case
+
+
+def pixel_values(load_beats):
+    parser = model.LoadParser()
+    for data, last in load_beats:
+        parser.beat(data, last)
+    return lambda bank, index: [parser.words[bank][8 * index + c // 4][c % 4] for c in range(32)]
+
+
+def with_exponent(half, exponent):
+    return (half & 0x807F) | (exponent << 7)
+
+
+def cancel_depth(g0, g1, v0, v1):
+    # bits lost in the pair sum g0 v0 + g1 v1, 99 for an exact zero
+    a = model.mul(model.bf16(g0), model.bf16(v0))
+    b = model.mul(model.bf16(g1), model.bf16(v1))
+    total = model.add(a, b)
+    if total[0] == model.ZERO:
+        return 99
+    return max(a[3], b[3]) - total[3]
+
+
+def cancelling_pair(rng, v0, v1, depth):
+    # g1 against g0 so that the two products cancel by about depth bits
+    g0 = random_bf16(rng, 124, 130)
+    sign = ((g0 ^ v0 ^ v1) >> 15) & 1 ^ 1
+    target = ((g0 >> 7) & 0xFF) + ((v0 >> 7) & 0xFF) - ((v1 >> 7) & 0xFF)
+    found = {}
+    for exponent in (target - 1, target, target + 1):
+        for mantissa in range(128):
+            g1 = (sign << 15) | (exponent << 7) | mantissa
+            found.setdefault(cancel_depth(g0, g1, v0, v1), []).append(g1)
+    best = min(found, key=lambda d: (abs(d - depth), d))
+    return g0, rng.choice(found[best])
+
+
+def tiny_gradient(rng, values, zero_pairs, cancel_pairs):
+    # products near 2**-110, pairs that are exactly zero and pairs that cancel exactly
+    gradient = [random_bf16(rng, 10, 16) for _ in range(32)]
+    for i in zero_pairs:
+        gradient[2 * i] = rng.choice([0x0000, 0x8000])
+        gradient[2 * i + 1] = rng.choice([0x0000, 0x8000])
+    for i in cancel_pairs:
+        shift = 13 - ((values[2 * i] >> 7) & 0xFF)
+        exponent_0 = ((values[2 * i + 1] >> 7) & 0xFF) + shift
+        exponent_1 = ((values[2 * i] >> 7) & 0xFF) + shift
+        if 1 <= exponent_0 <= 254 and 1 <= exponent_1 <= 254:
+            gradient[2 * i] = with_exponent(values[2 * i + 1], exponent_0)
+            gradient[2 * i + 1] = with_exponent(values[2 * i] ^ 0x8000, exponent_1)
+    return gradient
+
+
+def arithmetic_queries(rng, layout, load_beats, tag):
+    values_at = pixel_values(load_beats)
+    queries = []
+
+    def sample(level, x, y, weight=0x3F80):
+        width, height = layout.levels[level][0], layout.levels[level][1]
+        return model.Sample(f32((x + 0.5) / width), f32((y + 0.5) / height), weight, level)
+
+    def filler(count):
+        return [in_window_sample(rng, layout, 0, random_bf16(rng, 118, 128)) for _ in range(count)]
+
+    # one corner on the map, in lane 0 (top left), 1 (top right), 2 (bottom left) or 3 (bottom right)
+    for level in (0, 1):
+        width, height = layout.levels[level][0], layout.levels[level][1]
+        corners = [(-0.25, -0.25, 1, 1), (width - 0.75, -0.25, 0, 1), (-0.25, height - 0.75, 1, 0),
+                   (width - 0.75, height - 0.75, 0, 0)]
+        for lane, (x, y, dx, dy) in enumerate(corners):
+            alone = sample(level, x, y, random_bf16(rng, 122, 128, False))
+            pixel = layout.level(level).place(math.floor(x) + dx, math.floor(y) + dy)
+            assert pixel is not None and pixel[0] == lane
+            values = values_at(*pixel)
+
+            gradient = random_gradient(rng)
+            gradient[(5 + 7 * lane + level) % 32] = 0x7FC0
+            queries.append(Query(tag, gradient, [alone] + filler(1)))
+            tag += 1
+
+            gradient = random_gradient(rng)
+            mixed = [i for i in range(16) if (values[2 * i] ^ values[2 * i + 1]) & 0x8000]
+            pair = rng.choice(mixed) if mixed else 0
+            gradient[2 * pair] = 0x7F80
+            gradient[2 * pair + 1] = 0x7F80 if mixed else 0xFF80
+            queries.append(Query(tag, gradient, [alone]))
+            tag += 1
+
+            for zero_pairs, cancel_pairs in (([4, 9, 14], [7, 10]), ([1, 5, 9, 13], [2, 12]), ([0, 6, 11], [3, 4, 8, 15])):
+                gradient = tiny_gradient(rng, values, zero_pairs, cancel_pairs)
+                queries.append(Query(tag, gradient, [alone] + filler(2)))
+                tag += 1
+
+            gradient = []
+            for i in range(16):
+                gradient += cancelling_pair(rng, values[2 * i], values[2 * i + 1], (i + 16 * level) % 17)
+            queries.append(Query(tag, gradient, [alone] + filler(1)))
+            tag += 1
+
+    # floor inputs of -1 exactly, then every binade of both signs, exact and with a fraction
+    floors = [sample(0, -1.0, 2.25), sample(0, 3.25, -1.0), sample(0, -1.0, -1.0), sample(0, -1.0, 6.5),
+              model.Sample(f32(-0.5), f32(0.25), 0x3F80, 3), model.Sample(f32(0.75), f32(-0.5), 0x3F80, 3),
+              model.Sample(f32(-0.5), f32(-0.5), 0x3F80, 3), model.Sample(f32(-0.5 - 2.0 ** -20), f32(0.25), 0x3F80, 3)]
+    for k in range(-6, 27):
+        for sign in (1, -1):
+            whole = sign * 2.0 ** k
+            floors.append(model.Sample(f32(whole + 0.5), f32(0.5 + rng.random()), 0x3F80, 3))
+            floors.append(model.Sample(f32((whole * (1 + rng.random()) + 0.5) / 16383), f32(1.75 / 16383), 0x3F80, 2))
+    for start in range(0, len(floors), 16):
+        queries.append(Query(tag, random_gradient(rng), floors[start:start + 16]))
+        tag += 1
+    return queries
 
 
 def backpressure():
@@ -448,6 +567,10 @@ def reset_core():
     case.segment(layouts, [values_load(rng)], [small_window(rng, layouts[0], 4, 0x300)])
     layouts = [level_layout(rng, 3)]
     case.segment(layouts, [values_load(rng)], [small_window(rng, layouts[0], 3, 0x400)], extra=[level_layout(rng, 5)])
+    # windows whose drains a one-edge reset in test mode cuts, one per lane phase
+    for phase in range(4):
+        layouts = [level_layout(rng, phase)]
+        case.segment(layouts, [values_load(rng)], [small_window(rng, layouts[0], 2, 0x500 + 0x10 * phase, 4)])
     return case
 
 

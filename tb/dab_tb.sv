@@ -5,10 +5,10 @@ module dab_tb;
   // the design's setting, which fixes the bank bound of 32 / CHANNELS_PER_CYCLE cycles a sample
   localparam int CHANNELS_PER_CYCLE = 1;
 
-  localparam int LOAD_DEPTH = 4096;
+  localparam int LOAD_DEPTH = 8192;
   localparam int QUERY_DEPTH = 4096;
   localparam int RESULT_DEPTH = 2048;
-  localparam int DRAIN_DEPTH = 8192;
+  localparam int DRAIN_DEPTH = 16384;
   localparam int GEOMETRY_DEPTH = 256;
   localparam int INFO_DEPTH = 1024;
   localparam int SEGMENT_WORDS = 64;
@@ -43,10 +43,13 @@ module dab_tb;
     end
   end
 
+  // raised for a while, to slow the APB clock against the core's clear sweep
+  real apb_half_ns = 5.0;
+
   initial begin
     #3.3;
     forever begin
-      #5.0;
+      #(apb_half_ns);
       apb_clk = ~apb_clk;
     end
   end
@@ -163,6 +166,7 @@ module dab_tb;
   bit core_reset_acted = 1'b0;
   bit core_pin_before = 1'b0;
   int sweep_ready_edge = -1;
+  int quiet_skip = 0;
   int apb_low_edges = 0;
   int apb_high_edges = 0;
   bit apb_reset_acted = 1'b0;
@@ -181,7 +185,7 @@ module dab_tb;
       core_high_edges = 0;
       sweep_ready_edge = -1;
     end else begin
-      if (core_reset_acted && core_high_edges < SWEEP_QUIET) begin
+      if (core_reset_acted && core_high_edges >= quiet_skip && core_high_edges < SWEEP_QUIET) begin
         if (n_qry_ready !== 1'b0 || s_val_ready !== 1'b0)
           fail($sformatf("input ready high %0d edges after core reset release, inside the clear sweep", core_high_edges));
         if (n_sgr_valid !== 1'b0 || s_drn_valid !== 1'b0)
@@ -873,21 +877,27 @@ module dab_tb;
     check_counters(1, "after the first core reset");
     expect_commits(2);
 
-    // a commit still pending across a short core reset is dropped
+    // a commit still pending across a short core reset is dropped. the APB clock runs at a 1 us
+    // period here, with an edge inside the reset and sweep, so the request is still high when the
+    // sweep ends and the next load completes, and the core must wait to see it low
     point_outputs(2);
     point_inputs(2, info(2, 2));
     commit(info(2, 18));
-    #1;
+    apb_half_ns = 500.0;
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    #850;
     core_reset_assert();
     wait_core(6);
+    hold_loads(load_end);
     core_reset_release();
-    wait_status(32'h2, 32'h2, 2000.0, "CORE_RESET at 1");
+    #3000;
+    apb_half_ns = 5.0;
     wait_core_out_of_reset();
     read_status(status);
     if (status[2:0] !== 3'b100)
       fail($sformatf("STATUS %h after a short core reset over a commit, expected RECOMMIT with the slot empty", status));
     apb_write(ADDR_STATUS, 32'h4);
-    hold_loads(load_end);
     while (load_next < load_end)
       @(negedge core_clk);
     #2000;
@@ -899,6 +909,46 @@ module dab_tb;
     wait_until_done(2, 100.0);
     check_counters(2, "after the second core reset");
     expect_commits(3);
+
+    // one-edge resets, each cutting a drain at another lane phase, with a counter read in flight.
+    // test mode bypasses the reset synchronizer, so a pin low over one edge resets the logic for
+    // exactly one edge, two edges later, and the quiet check starts there
+    for (int phase = 0; phase < 4; phase++) begin
+      int segment;
+      segment = 3 + phase;
+      point_outputs(segment);
+      point_inputs(segment);
+      query_blocked_until = -1;
+      commit(info(segment, 1));
+      while (drain_next < drain_start + 300 + phase)
+        @(negedge core_clk);
+      test_mode = 1'b1;
+      quiet_skip = 2;
+      fork
+        begin
+          apb_access(1'b0, ADDR_COUNTER, 32'h0, 4'h0, data, error, waits);
+          if (error ? data !== 32'h0 : data !== 32'(info(segment, 10)) && data !== 32'h0)
+            fail($sformatf("SAMPLES read across a core reset: pslverr %b data %h", error, data));
+        end
+        begin
+          #12;
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          @(negedge core_clk);
+          core_rst_n = 1'b1;
+          wait_core(2);
+          drain_end = drain_next;
+          wait_core(4);
+          test_mode = 1'b0;
+        end
+      join
+      wait_status(32'h2, 32'h2, 2000.0, "CORE_RESET at 1 after a one-edge reset");
+      wait_core_out_of_reset();
+      quiet_skip = 0;
+      check_counters_zero("after a one-edge reset");
+      read_expect(ADDR_STATUS, 32'h0, 1'b0, 32'h0000FFFF);
+    end
+    expect_commits(7);
   endtask
 
   task automatic apb_reset_pulse(real low_ns);
@@ -1023,6 +1073,19 @@ module dab_tb;
       read_expect(geometry_address(word), 32'h5AA5_00A5 & geometry_mask(word));
       apb_write(geometry_address(word), 32'h1234_5678, 1'b0, 4'b0010);
       read_expect(geometry_address(word), 32'h5AA5_56A5 & geometry_mask(word));
+    end
+
+    // every field its own value, written in two orders, so that no write leaks into another field
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] written [12];
+      int word;
+      for (int step = 0; step < 12; step++) begin
+        word = pass == 0 ? 11 - step : (5 * step + 2) % 12;
+        written[word] = next_random();
+        apb_write(geometry_address(word), written[word]);
+      end
+      for (word = 0; word < 12; word++)
+        read_expect(geometry_address(word), written[word] & geometry_mask(word));
     end
 
     // commits that do not commit
