@@ -2,23 +2,37 @@ include tools/tools.mk
 
 DESIGN := dab_engine
 FLOW := build/flow
-CHANNELS_PER_CYCLE ?= 2
+CHANNELS_PER_CYCLE ?= 1
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEFS := $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
+PYTHON_EXE ?= python3
+include scripts/checks.mk
 
-.PHONY: synth synth-cpc1 floorplan pdn scan-swap global-place scan-stitch detail-place place \
-	ci ci-flow flow-check flow-check-bad floorplan-check floorplan-check-bad ir-report layout-picture clean-flow FORCE
+.PHONY: synth synth-cpc2 floorplan pdn scan-swap global-place scan-stitch detail-place place \
+	cts global-route detail-route route fill final gds signoff \
+	ci ci-flow flow-check flow-check-bad floorplan-check floorplan-check-bad ir-report layout-picture \
+	routed-picture clean-flow FORCE
 .DELETE_ON_ERROR:
 
-ci: ci-flow
+# the steps of continuous integration in order, each with its time
+CI_STEPS := bench ci-flow equiv early floorplan-check
+ci:
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || exit 1; \
+	    echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	done
 
 # stages
 synth: $(FLOW)/1_synth/$(DESIGN).v
-synth-cpc1: $(FLOW)/1_synth_cpc1/$(DESIGN).v
+synth-cpc2: $(FLOW)/1_synth_cpc2/$(DESIGN).v
 floorplan: $(FLOW)/2_floorplan/$(DESIGN).odb
 pdn: $(FLOW)/3_pdn/$(DESIGN).odb
 scan-swap: $(FLOW)/4_scan_swap/$(DESIGN).odb
@@ -26,7 +40,14 @@ global-place: $(FLOW)/5_global_place/$(DESIGN).odb
 scan-stitch: $(FLOW)/6_scan_stitch/$(DESIGN).odb
 detail-place: $(FLOW)/7_detail_place/$(DESIGN).odb
 place: detail-place
-ci-flow: flow-check floorplan-check
+cts: $(FLOW)/8_cts/$(DESIGN).odb
+global-route: $(FLOW)/9_global_route/$(DESIGN).odb
+detail-route: $(FLOW)/10_detail_route/$(DESIGN).odb
+route: detail-route
+fill: $(FLOW)/11_fill/$(DESIGN).odb
+gds: $(FLOW)/12_final/$(DESIGN).gds
+final: $(FLOW)/12_final/$(DESIGN).odb gds
+ci-flow: flow-check
 
 # a stage runs again only when the content of its inputs changes: each stage's input digest
 # is rewritten only when it differs, so its date moves with the content alone
@@ -36,20 +57,26 @@ $(FLOW)/%/inputs.sha256: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SETTINGS_1_synth := CHANNELS_PER_CYCLE=$(CHANNELS_PER_CYCLE)
-SETTINGS_1_synth_cpc1 := CHANNELS_PER_CYCLE=1
-$(FLOW)/1_synth/inputs.sha256 $(FLOW)/1_synth_cpc1/inputs.sha256: tools/synth.tcl $(RTL) $(FUNC_SDC)
+SETTINGS_1_synth_cpc2 := CHANNELS_PER_CYCLE=2
+$(FLOW)/1_synth/inputs.sha256 $(FLOW)/1_synth_cpc2/inputs.sha256: tools/synth.tcl $(RTL) $(FUNC_SDC)
 $(FLOW)/2_floorplan/inputs.sha256: flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/1_synth/$(DESIGN).v
 $(FLOW)/3_pdn/inputs.sha256: flow/pdn.tcl flow/settings.tcl $(FLOW)/2_floorplan/$(DESIGN).odb
 $(FLOW)/4_scan_swap/inputs.sha256: flow/scan_swap.tcl flow/settings.tcl $(FLOW)/3_pdn/$(DESIGN).odb
 $(FLOW)/5_global_place/inputs.sha256: flow/global_place.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/4_scan_swap/$(DESIGN).odb
 $(FLOW)/6_scan_stitch/inputs.sha256: flow/scan_stitch.tcl flow/settings.tcl $(FLOW)/5_global_place/$(DESIGN).odb
 $(FLOW)/7_detail_place/inputs.sha256: flow/detail_place.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/6_scan_stitch/$(DESIGN).odb
+TIMING := flow/settings.tcl flow/timing.tcl tools/steps.tcl $(FUNC_SDC)
+$(FLOW)/8_cts/inputs.sha256: flow/cts.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/7_detail_place/$(DESIGN).odb
+$(FLOW)/9_global_route/inputs.sha256: flow/global_route.tcl $(TIMING) $(FLOW)/8_cts/$(DESIGN).odb
+$(FLOW)/10_detail_route/inputs.sha256: flow/detail_route.tcl $(TIMING) $(FLOW)/9_global_route/$(DESIGN).odb
+$(FLOW)/11_fill/inputs.sha256: flow/fill.tcl flow/settings.tcl $(FLOW)/10_detail_route/$(DESIGN).odb
+$(FLOW)/12_final/inputs.sha256: flow/final.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/11_fill/$(DESIGN).odb
 
 $(FLOW)/1_synth/$(DESIGN).v: $(FLOW)/1_synth/inputs.sha256
 	$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(RTL))
 
-$(FLOW)/1_synth_cpc1/$(DESIGN).v: $(FLOW)/1_synth_cpc1/inputs.sha256
-	$(call synthesis,$(@D),1,$(FUNC_SDC),$(RTL))
+$(FLOW)/1_synth_cpc2/$(DESIGN).v: $(FLOW)/1_synth_cpc2/inputs.sha256
+	$(call synthesis,$(@D),2,$(FUNC_SDC),$(RTL))
 
 $(FLOW)/2_floorplan/$(DESIGN).odb: $(FLOW)/2_floorplan/inputs.sha256
 	$(call layout,$(@D)/log,flow/floorplan.tcl)
@@ -68,6 +95,30 @@ $(FLOW)/6_scan_stitch/$(DESIGN).odb: $(FLOW)/6_scan_stitch/inputs.sha256
 
 $(FLOW)/7_detail_place/$(DESIGN).odb: $(FLOW)/7_detail_place/inputs.sha256
 	$(call layout,$(@D)/log,flow/detail_place.tcl)
+
+$(FLOW)/8_cts/$(DESIGN).odb: $(FLOW)/8_cts/inputs.sha256
+	$(call layout,$(@D)/log,flow/cts.tcl)
+
+$(FLOW)/9_global_route/$(DESIGN).odb: $(FLOW)/9_global_route/inputs.sha256
+	$(call layout,$(@D)/log,flow/global_route.tcl)
+
+$(FLOW)/10_detail_route/$(DESIGN).odb: $(FLOW)/10_detail_route/inputs.sha256
+	$(call layout,$(@D)/log,flow/detail_route.tcl)
+
+$(FLOW)/11_fill/$(DESIGN).odb: $(FLOW)/11_fill/inputs.sha256
+	$(call layout,$(@D)/log,flow/fill.tcl)
+
+$(FLOW)/12_final/$(DESIGN).odb: $(FLOW)/12_final/inputs.sha256
+	$(call layout,$(@D)/log,flow/final.tcl)
+
+# the kit's cells and the platform's layer map at run time; the srams have no layout of their own
+$(FLOW)/12_final/$(DESIGN).gds: $(FLOW)/12_final/$(DESIGN).odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW)/12_final/$(DESIGN).def $@ $(PLATFORM)/KLayout/asap7.lyt 'fakeram_.*' \
+	    $(TECH_LEF) $(LEFS) -- $(CELL_GDS) > $(@D)/gds.log
+
+# from a clean checkout every stage is built first, since each follows its inputs' content
+signoff: final
+	signoff run signoff/$(DESIGN).toml
 
 # checks on the last database of the ci flow, in both modes: constraints, macros and supplies
 CHECK_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
@@ -96,13 +147,60 @@ floorplan-check: $(FLOW)/4_scan_swap/$(DESIGN).odb $(FLOW)/6_scan_stitch/$(DESIG
 	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW)/4_scan_swap/$(DESIGN).def \
 	    $(FLOW)/6_scan_stitch/$(DESIGN).def $(LEFS)
 
-# the floorplan check must fail on wrong settings and on a value macro turned to face west
+# the floorplan check must fail on wrong settings and on a value macro turned to face west, and on a
+# value column whose upper macro sits on the top edge of the lower one (44.16 um)
 floorplan-check-bad: $(FLOW)/4_scan_swap/$(DESIGN).odb $(FLOW)/6_scan_stitch/$(DESIGN).odb
 	@mkdir -p $(FLOW)/checks
 	sed -e '0,/fakeram_256x64 + FIXED \(.*\) FN ;/s//fakeram_256x64 + FIXED \1 N ;/' \
 	    $(FLOW)/6_scan_stitch/$(DESIGN).def > $(FLOW)/checks/turned_macro.def
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad_settings.tcl $(FLOW)/4_scan_swap/$(DESIGN).def \
 	    $(FLOW)/checks/turned_macro.def $(LEFS)
+	sed -e '0,/\(g_value\\\[1\\\]\.sram\.macro fakeram_256x64 + FIXED ( [0-9]*\) [0-9]* )/s//\1 44160 )/' \
+	    $(FLOW)/6_scan_stitch/$(DESIGN).def > $(FLOW)/checks/abutted_values.def
+	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW)/4_scan_swap/$(DESIGN).def \
+	    $(FLOW)/checks/abutted_values.def $(LEFS) | grep "at least 72 nm apart"
+
+# the stitched netlist is written with the stage's database
+STITCHED := $(FLOW)/6_scan_stitch/$(DESIGN)
+$(STITCHED).v: $(STITCHED).odb ;
+
+# equivalence of the stitched netlist with the rtl, with scan held off
+EQUIV := build/equiv
+equiv: $(STITCHED).v
+	$(call equivalence,$(EQUIV)/stitched,$<,$(FLOW)/1_synth/stages,$(CHANNELS_PER_CYCLE),$(RTL))
+
+# the equivalence check must find the gate that drives apb_pready turned from AND to OR
+equiv-bad: $(STITCHED).v
+	@mkdir -p $(EQUIV)
+	python3 tests/cases/break_netlist.py $< $(EQUIV)/broken.v apb_pready
+	$(call equivalence_differs,$(EQUIV)/broken,$(EQUIV)/broken.v,$(FLOW)/1_synth/stages,$(CHANNELS_PER_CYCLE),$(RTL))
+
+# a sign-off run short of a release (OPTIONS, LOG) passes on exit 0 with the partial verdict and no failed
+# check, and its log lies beside its output folder, which the run empties first
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+signoff_partial = { signoff run $(SIGNOFF_CONFIG) -j 4 $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	test $$status -eq 0 && grep -q '^SIGNOFF PARTIAL' $(2) && ! grep -q '^FAIL' $(2); }
+
+BENCH_CHECKS := lock,design,bench,mutants
+BENCH_OUT := build/signoff/bench
+bench:
+	@mkdir -p $(dir $(BENCH_OUT))
+	$(call signoff_partial,--only $(BENCH_CHECKS) --out $(BENCH_OUT),$(BENCH_OUT).log)
+
+# constraints in both modes, and taps, on the stitched layout before routing
+EARLY := build/early
+early: $(STITCHED).odb
+	@mkdir -p $(EARLY)
+	$(call signoff_partial,--early $(STITCHED).def --out $(EARLY)/signoff,$(EARLY)/early.log)
+
+# the early run must fail the tap rule on a layout whose taps are all fillers
+early-bad: $(STITCHED).odb
+	@mkdir -p $(EARLY)
+	sed 's/ TAPCELL_ASAP7_75t_R / FILLERxp5_ASAP7_75t_R /' $(STITCHED).def > $(EARLY)/untapped.def
+	! $(call signoff_partial,--early $(EARLY)/untapped.def --out $(EARLY)/untapped,$(EARLY)/untapped.log)
+	grep '^FAIL *placement' $(EARLY)/untapped.log
+
+.PHONY: bench equiv equiv-bad early early-bad
 
 # static drop estimate on the placed design, fed along the M8 straps
 ir-report: $(FLOW)/7_detail_place/$(DESIGN).odb flow/ir_report.tcl
@@ -111,6 +209,10 @@ ir-report: $(FLOW)/7_detail_place/$(DESIGN).odb flow/ir_report.tcl
 
 layout-picture: $(FLOW)/7_detail_place/$(DESIGN).odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW)/7_detail_place/$(DESIGN).def doc/layout_placed.png $(LEFS)
+
+routed-picture: $(FLOW)/12_final/$(DESIGN).odb
+	$(PYTHON_EXE) scripts/routed_picture.py $(FLOW)/12_final/$(DESIGN).def doc/layout_routed.png \
+	    $(PLATFORM)/KLayout/asap7.lyt $(TECH_LEF) $(LEFS)
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -117,6 +117,10 @@ set lane_width [expr {2 * $macro_width + $channel}]
 set center_width [expr {$core_width - $west_width - 4 * $lane_width}]
 
 # macros, south edge flush, value columns mirrored to face their pins east into the channel
+# the value macros of a column stand three M4 tracks apart: their obstructions count as wide metal,
+# which needs 72 nm, and the lowest pin of the upper one lies 48 nm from its edge; at two tracks the
+# sram grid drops its vias onto the lowest supply rail of the upper macro
+set stack_gap [microns [expr {3 * [[[$db getTech] findLayer M4] getPitch]}]]
 set lane_spans {}
 set x [expr {$core_margin + $west_width}]
 set y $core_margin
@@ -127,7 +131,7 @@ foreach lane $lanes index {0 1 2 3} {
     }
     foreach value [dict get $lane values] level {0 1} {
         place_macro -macro_name [$value getName] -orientation MY \
-            -location [list $x [expr {$y + $level * $column_height / 2}]]
+            -location [list $x [expr {$y + $level * ($column_height / 2 + $stack_gap)}]]
     }
     place_macro -macro_name [[dict get $lane gradient] getName] -orientation R0 \
         -location [list [expr {$x + $macro_width + $channel}] $y]

@@ -168,3 +168,4 @@ close $summary
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v

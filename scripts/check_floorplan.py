@@ -16,6 +16,9 @@ CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 VALUE_MASTER = "fakeram_256x64"
 GRADIENT_MASTER = "fakeram_256x128"
+# the value macros of a column stand apart by the wide-metal spacing of M4 (72 nm) at least, which
+# their obstructions and the lowest pin of the upper one need
+STACK_GAP = (0.072, 0.2)
 WEST_PORTS = ("apb_", "core_", "scan_", "test_mode")
 
 failures = []
@@ -197,8 +200,9 @@ def check_macros(design, macros, halo, row_height):
         kind = "value" if members[0]["master"] == VALUE_MASTER else "gradient"
         if kind == "value":
             stack = sorted(members, key=lambda m: m["y"])
-            if len(stack) != 2 or abs(stack[0]["y"] - ly) > 1e-3 or abs(stack[1]["y"] - stack[0]["top"]) > 1e-3:
-                fail(f"value column at x {x} is not two macros stacked from the south core edge")
+            gap = stack[1]["y"] - stack[0]["top"] if len(stack) == 2 else None
+            if gap is None or abs(stack[0]["y"] - ly) > 1e-3 or not STACK_GAP[0] <= gap <= STACK_GAP[1]:
+                fail(f"value column at x {x} is not two macros stacked from the south core edge, at least 72 nm apart")
         order.append((kind, lanes.pop() if len(lanes) == 1 else None, x, max(m["right"] for m in members)))
     expected = [("value", 0), ("gradient", 0), ("value", 1), ("gradient", 1),
                 ("value", 2), ("gradient", 2), ("value", 3), ("gradient", 3)]

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth/dab_engine.v"
-def = "build/flow/final/dab_engine.def"
-gds = "build/flow/final/dab_engine.gds"
+def = "build/flow/12_final/dab_engine.def"
+gds = "build/flow/12_final/dab_engine.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,93 @@
+# project checks on the rtl and the layout, built under build/checks
+# an included rule must not become the default goal
+checks_goal := $(.DEFAULT_GOAL)
+
+CHECKS := build/checks
+SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad slvt-share slvt-share-bad
+
+# cell models
+# the kit models its RVT cells alone, so the LVT and SLVT ones are renamed copies made at run time
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+	$(PLATFORM)/verilog/stdcell/empty.v
+CELL_COPIES := $(foreach vt,L SL,$(addprefix $(CHECKS)/cells/$(vt)_,$(notdir $(KIT_CELL_MODELS))))
+CELL_MODELS := $(KIT_CELL_MODELS) $(CELL_COPIES)
+
+$(CHECKS)/cells/L_%.v: $(PLATFORM)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t_)R\b/\1L/g' $< > $@
+
+$(CHECKS)/cells/SL_%.v: $(PLATFORM)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t_)R\b/\1SL/g' $< > $@
+
+# scan shift
+# chain lengths come from the stitch report, and the inversion of each chain from the netlist
+SCAN_REPORT := $(FLOW)/6_scan_stitch/chains.txt
+SCAN_NETLIST := $(FLOW)/6_scan_stitch/$(DESIGN).v
+SCAN := $(CHECKS)/scan
+
+# trace and shift: NAME, NETLIST
+scan_shift = { status=0; \
+	python3 scripts/scan_chains.py $(2) $(SCAN_REPORT) $(SCAN)/$(1).expected || status=1; \
+	$(call netlist_simulation,$(SCAN)/$(1).log,scan_shift_tb,tests/scan_shift_tb.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+expected=$(SCAN)/$(1).expected) || status=1; \
+	grep -E '^scan (sim|chains)' $(SCAN)/$(1).log; \
+	grep -q '^scan chains: 16 of 16 pass' $(SCAN)/$(1).log && test $$status -eq 0; }
+
+scan-sim: $(SCAN_NETLIST) $(CELL_COPIES) tests/scan_shift_tb.sv scripts/scan_chains.py
+	@mkdir -p $(SCAN)
+	@$(call scan_shift,stitched,$(SCAN_NETLIST))
+
+# the shift must fail on a copy with the link into flop 500 of chain 7 tied low,
+# and on one with the links into flops 100 and 200 of chain 3 swapped
+scan-sim-bad: $(SCAN_NETLIST) $(CELL_COPIES) tests/scan_shift_tb.sv scripts/scan_chains.py
+	@mkdir -p $(SCAN)
+	python3 tests/cases/break_chain.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN)/cut.v cut 7 500
+	! $(call scan_shift,cut,$(SCAN)/cut.v)
+	grep -q '^scan sim: chain 7 FAIL' $(SCAN)/cut.log
+	python3 tests/cases/break_chain.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN)/swapped.v swap 3 100 200
+	! $(call scan_shift,swapped,$(SCAN)/swapped.v)
+	grep -q '^scan sim: chain 3 FAIL' $(SCAN)/swapped.log
+
+# unknowns after reset
+RESET := $(CHECKS)/reset
+
+# four-state run of rtl sources: NAME, SOURCES
+reset_x = { $(call simulation,$(RESET)/$(1).log,reset_x_tb,CHANNELS_PER_CYCLE=$(CHANNELS_PER_CYCLE),tests/reset_x_tb.sv tests/reset_x_icg.sv $(2) $(SRAM_MODELS)); \
+	status=$$?; grep '^reset sim' $(RESET)/$(1).log; \
+	test $$status -eq 0 && grep -q '^reset sim: pass' $(RESET)/$(1).log; }
+
+reset-sim: $(RTL) $(SRAM_MODELS) tests/reset_x_tb.sv tests/reset_x_icg.sv
+	@mkdir -p $(RESET)
+	@$(call reset_x,rtl,$(RTL))
+
+# the run must fail on a copy whose lane clock gate is left closed in reset
+reset-sim-bad: $(RTL) $(SRAM_MODELS) tests/reset_x_tb.sv tests/reset_x_icg.sv
+	rm -rf $(RESET)/ungated
+	mkdir -p $(RESET)/ungated
+	cp $(RTL) $(RESET)/ungated/
+	sed -i 's/ || gate_force;/;/' $(RESET)/ungated/dab_lane.sv
+	! cmp -s rtl/dab_lane.sv $(RESET)/ungated/dab_lane.sv
+	! $(call reset_x,ungated,$(addprefix $(RESET)/ungated/,$(notdir $(RTL))))
+	grep -q '^reset sim: s_drn_valid unknown' $(RESET)/ungated.log
+
+# threshold voltage mix, utilization and outline
+# the floorplan figures come from the scan swap, the first design with every scan twin in;
+# the others from CELL_MIX_DEF, or else the latest stage present
+CELL_MIX_DEF ?=
+cell_mix = python3 scripts/cell_mix.py $(addprefix --lef ,$(LEFS))
+
+slvt-share: $(FLOW)/4_scan_swap/$(DESIGN).odb
+	@$(cell_mix) $(CELL_MIX_DEF)
+	@$(cell_mix) $(FLOW)/4_scan_swap/$(DESIGN).def
+
+# the share must fail on a layout whose inverters and AO gates are all SLVT
+slvt-share-bad: $(FLOW)/6_scan_stitch/$(DESIGN).odb
+	@mkdir -p $(CHECKS)/mix
+	sed -E 's/ ((INV|AO)[A-Za-z0-9]*_ASAP7_75t_)[RL] / \1SL /' $(FLOW)/6_scan_stitch/$(DESIGN).def > $(CHECKS)/mix/slvt.def
+	! $(cell_mix) $(CHECKS)/mix/slvt.def > $(CHECKS)/mix/slvt.log
+	cat $(CHECKS)/mix/slvt.log
+	grep -q '^FAIL: SLVT share' $(CHECKS)/mix/slvt.log
+
+.DEFAULT_GOAL := $(checks_goal)
