@@ -101,6 +101,13 @@ module dab_engine #(
   logic [31:0] next_window_w;
   logic [31:0] next_window_h;
   logic [27:0] next_base;
+  logic [55:0] slot_width;
+  logic [55:0] slot_height;
+  logic [55:0] slot_origin_x;
+  logic [55:0] slot_origin_y;
+  logic [31:0] slot_window_w;
+  logic [31:0] slot_window_h;
+  logic [27:0] slot_base;
   logic [55:0] level_width;
   logic [55:0] level_height;
   logic [55:0] level_origin_x;
@@ -136,13 +143,13 @@ module dab_engine #(
     .window_active(window_active),
     .active_buffer(active_buffer),
     .drain_start(drain_start),
-    .next_width(next_width),
-    .next_height(next_height),
-    .next_origin_x(next_origin_x),
-    .next_origin_y(next_origin_y),
-    .next_window_w(next_window_w),
-    .next_window_h(next_window_h),
-    .next_base(next_base),
+    .slot_width(slot_width),
+    .slot_height(slot_height),
+    .slot_origin_x(slot_origin_x),
+    .slot_origin_y(slot_origin_y),
+    .slot_window_w(slot_window_w),
+    .slot_window_h(slot_window_h),
+    .slot_base(slot_base),
     .level_width(level_width),
     .level_height(level_height),
     .level_origin_x(level_origin_x),
@@ -603,7 +610,21 @@ module dab_engine #(
     .commit_req(commit_req),
     .take(window_swap),
     .slot_full(slot_full),
-    .commit_ack(commit_ack)
+    .commit_ack(commit_ack),
+    .next_width(next_width),
+    .next_height(next_height),
+    .next_origin_x(next_origin_x),
+    .next_origin_y(next_origin_y),
+    .next_window_w(next_window_w),
+    .next_window_h(next_window_h),
+    .next_base(next_base),
+    .slot_width(slot_width),
+    .slot_height(slot_height),
+    .slot_origin_x(slot_origin_x),
+    .slot_origin_y(slot_origin_y),
+    .slot_window_w(slot_window_w),
+    .slot_window_h(slot_window_h),
+    .slot_base(slot_base)
   );
 
   dab_cnt_sync u_cnt_sync (

@@ -1,31 +1,46 @@
-module dab_fp_add (
+module dab_fp_add #(
+  parameter bit EARLY = 1'b0
+) (
   input  logic        clk,
+  input  logic        load,
   input  logic [31:0] a,
   input  logic [31:0] b,
-  output logic [31:0] sum
+  output logic [31:0] sum,
+  output logic [31:0] next_sum
 );
 
-  // unpack and order by magnitude
+  // unpack and order by exponent
+  // The full magnitude compare is slow, so it only picks the sign and, for
+  // equal exponents, which of the two differences is kept.
+  typedef struct packed {
+    logic [23:0] big_significand;
+    logic [23:0] small_significand;
+    logic [7:0]  big_exponent;
+    logic [4:0]  shift;
+    logic        subtract;
+    logic        reversed;
+    logic        sign;
+    logic        zero_sign;
+    logic        nan;
+    logic        inf;
+    logic        inf_sign;
+  } order_t;
+
   logic        a_zero;
   logic        b_zero;
   logic        a_nan;
   logic        b_nan;
   logic        a_inf;
   logic        b_inf;
+  logic [23:0] a_significand;
+  logic [23:0] b_significand;
   logic        a_larger;
-  logic        big_sign;
-  logic        small_sign;
-  logic [7:0]  big_exponent;
-  logic [7:0]  small_exponent;
-  logic [23:0] big_significand;
-  logic [23:0] small_significand;
+  logic        a_exponent_larger;
+  logic [7:0]  a_distance;
+  logic [7:0]  b_distance;
   logic [7:0]  distance;
-  logic [4:0]  shift;
-  logic [51:0] shifted;
-  logic [26:0] aligned;
-  logic        special_nan;
-  logic        special_inf;
-  logic        special_sign;
+  order_t      order_now;
+  order_t      order;
 
   always_comb begin
     a_zero = a[30:23] == 8'd0;
@@ -34,35 +49,56 @@ module dab_fp_add (
     b_nan = b[30:23] == 8'hff && b[22:0] != 23'd0;
     a_inf = a[30:23] == 8'hff && a[22:0] == 23'd0;
     b_inf = b[30:23] == 8'hff && b[22:0] == 23'd0;
+    a_significand = {!a_zero, a[22:0] & {23{!a_zero}}};
+    b_significand = {!b_zero, b[22:0] & {23{!b_zero}}};
     a_larger = a[30:0] >= b[30:0];
+    a_exponent_larger = a[30:23] >= b[30:23];
+    a_distance = a[30:23] - b[30:23];
+    b_distance = b[30:23] - a[30:23];
+    distance = a_exponent_larger ? a_distance : b_distance;
 
-    big_sign = a_larger ? a[31] : b[31];
-    small_sign = a_larger ? b[31] : a[31];
-    big_exponent = a_larger ? a[30:23] : b[30:23];
-    small_exponent = a_larger ? b[30:23] : a[30:23];
-    big_significand = a_larger ? {!a_zero, a[22:0] & {23{!a_zero}}} : {!b_zero, b[22:0] & {23{!b_zero}}};
-    small_significand = a_larger ? {!b_zero, b[22:0] & {23{!b_zero}}} : {!a_zero, a[22:0] & {23{!a_zero}}};
-
-    // align with guard, round and sticky
-    distance = big_exponent - small_exponent;
-    shift = distance > 8'd27 ? 5'd27 : distance[4:0];
-    shifted = {small_significand, 28'd0} >> shift;
-    aligned = {shifted[51:26], shifted[25:0] != 26'd0};
-
-    special_nan = a_nan || b_nan || (a_inf && b_inf && a[31] != b[31]);
-    special_inf = a_inf || b_inf;
-    special_sign = a_inf ? a[31] : b[31];
+    order_now.big_significand = a_exponent_larger ? a_significand : b_significand;
+    order_now.small_significand = a_exponent_larger ? b_significand : a_significand;
+    order_now.big_exponent = a_exponent_larger ? a[30:23] : b[30:23];
+    order_now.shift = distance > 8'd27 ? 5'd27 : distance[4:0];
+    order_now.subtract = a[31] != b[31];
+    order_now.reversed = a[31] != b[31] && !a_larger && a[30:23] == b[30:23];
+    order_now.sign = a_larger ? a[31] : b[31];
+    order_now.zero_sign = a[31] && b[31];
+    order_now.nan = a_nan || b_nan || (a_inf && b_inf && a[31] != b[31]);
+    order_now.inf = a_inf || b_inf;
+    order_now.inf_sign = a_inf ? a[31] : b[31];
   end
 
-  // add magnitudes
+  // With EARLY the operands come one cycle ahead and are ordered before a
+  // register, which load enables.
+  if (EARLY) begin : g_early
+    always_ff @(posedge clk) begin
+      if (load) begin
+        order <= order_now;
+      end
+    end
+  end else begin : g_direct
+    assign order = order_now;
+  end
+
+  // align with guard, round and sticky, then add magnitudes
+  logic [51:0] shifted;
+  logic [26:0] aligned;
+  logic [27:0] raw_ordered;
+  logic [27:0] raw_reversed;
   logic [27:0] raw;
 
   always_comb begin
-    if (big_sign != small_sign) begin
-      raw = {1'b0, big_significand, 3'd0} - {1'b0, aligned};
+    shifted = {order.small_significand, 28'd0} >> order.shift;
+    aligned = {shifted[51:26], shifted[25:0] != 26'd0};
+    if (order.subtract) begin
+      raw_ordered = {1'b0, order.big_significand, 3'd0} - {1'b0, aligned};
     end else begin
-      raw = {1'b0, big_significand, 3'd0} + {1'b0, aligned};
+      raw_ordered = {1'b0, order.big_significand, 3'd0} + {1'b0, aligned};
     end
+    raw_reversed = {1'b0, order.small_significand, 3'd0} - {1'b0, order.big_significand, 3'd0};
+    raw = order.reversed ? raw_reversed : raw_ordered;
   end
 
   logic        s2_sign;
@@ -74,13 +110,13 @@ module dab_fp_add (
   logic        s2_inf_sign;
 
   always_ff @(posedge clk) begin
-    s2_sign <= big_sign;
-    s2_zero_sign <= a[31] && b[31];
-    s2_exponent <= big_exponent;
+    s2_sign <= order.sign;
+    s2_zero_sign <= order.zero_sign;
+    s2_exponent <= order.big_exponent;
     s2_raw <= raw;
-    s2_nan <= special_nan;
-    s2_inf <= special_inf;
-    s2_inf_sign <= special_sign;
+    s2_nan <= order.nan;
+    s2_inf <= order.inf;
+    s2_inf_sign <= order.inf_sign;
   end
 
   // normalize, round and pack
@@ -154,5 +190,7 @@ module dab_fp_add (
   always_ff @(posedge clk) begin
     sum <= result;
   end
+
+  assign next_sum = result;
 
 endmodule

@@ -60,8 +60,71 @@ module dab_fp_mul #(
     s1_zero <= special_zero;
   end
 
-  always_ff @(posedge clk) begin
-    s1_product <= a_significand * b_significand;
+  // The product is kept in carry-save form between the stages. Radix-4
+  // Booth digits of b select the rows, and a tree of 3:2 counters of fixed
+  // depth reduces them to two. For a long b the carry-propagate add goes with
+  // the rounding.
+  // A negative row is the complement of its multiple, and the 1 that
+  // completes it sits in the empty low bits of the next row, since the top
+  // digit of an unsigned b is never negative.
+  localparam int DIGITS = BW / 2 + 1;
+
+  logic [BW+2:0]     recode;
+  logic [DIGITS-1:0] negative;
+  logic [PW-1:0]     multiple;
+  logic [PW-1:0]     rows [DIGITS];
+  logic [PW-1:0]     next_rows [DIGITS];
+
+  always_comb begin
+    int count;
+    recode = {2'b00, b_significand, 1'b0};
+    for (int j = 0; j < DIGITS; j++) begin
+      negative[j] = recode[2*j+2];
+      if (recode[2*j+1] != recode[2*j]) begin
+        multiple = PW'(a_significand);
+      end else if (recode[2*j+2] != recode[2*j+1]) begin
+        multiple = PW'(a_significand) << 1;
+      end else begin
+        multiple = '0;
+      end
+      rows[j] = (negative[j] ? ~multiple : multiple) << (2 * j);
+      if (j > 0) begin
+        rows[j][2*j-2] = negative[j-1];
+      end
+    end
+
+    count = DIGITS;
+    while (count > 2) begin
+      for (int i = 0; i < DIGITS; i++) begin
+        next_rows[i] = '0;
+      end
+      for (int g = 0; g < count / 3; g++) begin
+        next_rows[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        next_rows[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end
+      for (int r = 0; r < count % 3; r++) begin
+        next_rows[2*(count/3)+r] = rows[3*(count/3)+r];
+      end
+      rows = next_rows;
+      count = 2 * (count / 3) + count % 3;
+    end
+  end
+
+  // A short b leaves a shallow tree, which has time for the add too.
+  if (BW <= 8) begin : g_sum_first
+    always_ff @(posedge clk) begin
+      s1_product <= rows[0] + rows[1];
+    end
+  end else begin : g_sum_later
+    logic [PW-1:0] s1_sum;
+    logic [PW-1:0] s1_carry;
+
+    always_ff @(posedge clk) begin
+      s1_sum <= rows[0];
+      s1_carry <= rows[1];
+    end
+
+    assign s1_product = s1_sum + s1_carry;
   end
 
   // normalize

@@ -106,7 +106,7 @@ module dab_front_end #(
   logic        pop;
   logic [15:0] step;
   logic        in_window_end;
-  logic [31:0] in_loc_x;
+  logic [7:0]  in_x_exponent;
   logic [31:0] in_loc_y;
   logic [31:0] in_weight;
   logic [1:0]  in_buffer;
@@ -115,7 +115,6 @@ module dab_front_end #(
   logic        in_last;
   logic [13:0] in_width;
   logic [13:0] in_height;
-  logic [31:0] in_width_float;
   logic [31:0] in_height_float;
   logic [13:0] in_origin_x;
   logic [13:0] in_origin_y;
@@ -152,7 +151,7 @@ module dab_front_end #(
   always_ff @(posedge gated_clk) begin
     if (accept) begin
       in_window_end <= smp_window_end;
-      in_loc_x <= smp_loc_x;
+      in_x_exponent <= smp_loc_x[30:23];
       in_loc_y <= smp_loc_y;
       in_weight <= {smp_weight, 16'd0};
       in_buffer <= smp_buffer;
@@ -161,7 +160,6 @@ module dab_front_end #(
       in_last <= smp_last;
       in_width <= level_width[14*smp_level +: 14];
       in_height <= level_height[14*smp_level +: 14];
-      in_width_float <= to_float(level_width[14*smp_level +: 14]);
       in_height_float <= to_float(level_height[14*smp_level +: 14]);
       in_origin_x <= level_origin_x[14*smp_level +: 14];
       in_origin_y <= level_origin_y[14*smp_level +: 14];
@@ -180,6 +178,7 @@ module dab_front_end #(
   logic [31:0] add_a;
   logic [31:0] add_b;
   logic [31:0] add_sum;
+  logic [31:0] add_next;
 
   logic [31:0] x_value;
   logic [31:0] y_value;
@@ -199,65 +198,61 @@ module dab_front_end #(
   logic [31:0] coef [4];
   logic [31:0] fraction_now;
 
+  // adder operand selects, registered one step ahead
+  logic select_product;
+  logic select_x;
+  logic select_y;
+  logic select_fraction;
+  logic fraction_zero;
+
+  always_ff @(posedge gated_clk) begin
+    select_product <= step[1] || step[2];
+    select_x <= step[4];
+    select_y <= step[5];
+    select_fraction <= step[6] || step[7];
+    fraction_zero <= (step[6] && x_infinite) || (step[7] && y_infinite);
+  end
+
   always_comb begin
-    wide_a = in_loc_x;
-    wide_b = in_width_float;
-    narrow_a = in_width_float;
-    add_a = wide_product;
-    add_b = MINUS_HALF;
-    fraction_now = add_sum;
-    if (step[7] && x_infinite) begin
-      fraction_now = 32'd0;
-    end
-    if (step[8] && y_infinite) begin
-      fraction_now = 32'd0;
-    end
+    fraction_now = fraction_zero ? 32'd0 : add_sum;
 
-    unique case (1'b1)
-      step[1]: begin
-        wide_a = in_loc_y;
-        wide_b = in_height_float;
-        narrow_a = in_height_float;
-      end
-      step[5]: begin
-        add_a = x_value;
-        add_b = {!x_floor[31], x_floor[30:0]};
-      end
-      step[6]: begin
-        add_a = y_value;
-        add_b = {!y_floor[31], y_floor[30:0]};
-      end
-      step[7], step[8]: begin
-        add_a = ONE;
-        add_b = {!fraction_now[31], fraction_now[30:0]};
-      end
-      default: begin
-      end
-    endcase
+    add_a = ({32{select_product}} & wide_product)
+          | ({32{select_x}} & x_value)
+          | ({32{select_y}} & y_value)
+          | ({32{select_fraction}} & ONE);
+    add_b = ({32{select_product}} & MINUS_HALF)
+          | ({32{select_x}} & {!x_floor[31], x_floor[30:0]})
+          | ({32{select_y}} & {!y_floor[31], y_floor[30:0]})
+          | ({32{select_fraction}} & {!fraction_now[31], fraction_now[30:0]});
 
-    unique case (1'b1)
-      step[8]: begin
-        wide_a = fraction_now;
-        wide_b = lx;
-      end
-      step[9]: begin
-        wide_a = ly;
-        wide_b = add_sum;
-      end
-      step[10]: begin
-        wide_a = add_sum;
-        wide_b = lx;
-      end
-      step[11]: begin
-        wide_a = hy;
-        wide_b = hx;
-      end
-      default: begin
-      end
-    endcase
-
+    narrow_a = wide_b;
     if (step[15:10] != 6'd0) begin
       narrow_a = wide_product;
+    end
+  end
+
+  // The wide operands are chosen in the step before their own and held in
+  // registers, so that no step decode sits in front of the 24 x 24 multiplier.
+  // Steps 8 to 10 take the adder result as it enters add_sum.
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      wide_a <= smp_loc_x;
+      wide_b <= to_float(level_width[14*smp_level +: 14]);
+    end else if (step[0]) begin
+      wide_a <= in_loc_y;
+      wide_b <= in_height_float;
+    end else if (step[7]) begin
+      wide_a <= y_infinite ? 32'd0 : add_next;
+      wide_b <= fraction_now;
+    end else if (step[8]) begin
+      wide_a <= fraction_now;
+      wide_b <= add_next;
+    end else if (step[9]) begin
+      wide_a <= add_next;
+      wide_b <= lx;
+    end else if (step[10]) begin
+      wide_a <= add_sum;
+      wide_b <= hx;
     end
   end
 
@@ -283,9 +278,11 @@ module dab_front_end #(
 
   dab_fp_add add (
     .clk(gated_clk),
+    .load(1'b1),
     .a(add_a),
     .b(add_b),
-    .sum(add_sum)
+    .sum(add_sum),
+    .next_sum(add_next)
   );
 
   // floor of x at step 4 and of y at step 5
@@ -301,60 +298,54 @@ module dab_front_end #(
   );
 
   always_ff @(posedge gated_clk) begin
-    unique case (1'b1)
-      step[2]: begin
-        width_scale <= narrow_product;
-      end
-      step[3]: begin
-        height_scale <= narrow_product;
-      end
-      step[4]: begin
-        x_value <= add_sum;
-        x_floor <= floor_value;
-        x_start <= floor_clamped;
-        x_infinite <= floor_infinite;
-      end
-      step[5]: begin
-        y_value <= add_sum;
-        y_floor <= floor_value;
-        y_start <= floor_clamped;
-        y_infinite <= floor_infinite;
-      end
-      step[7]: begin
-        lx <= fraction_now;
-      end
-      step[8]: begin
-        ly <= fraction_now;
-      end
-      step[9]: begin
-        hx <= add_sum;
-      end
-      step[10]: begin
-        hy <= add_sum;
-        weight[3] <= wide_product;
-      end
-      step[11]: begin
-        weight[2] <= wide_product;
-      end
-      step[12]: begin
-        weight[1] <= wide_product;
-        coef[3] <= narrow_product;
-      end
-      step[13]: begin
-        weight[0] <= wide_product;
-        coef[2] <= narrow_product;
-      end
-      step[14]: begin
-        coef[1] <= narrow_product;
-      end
-      step[15]: begin
-        if (!held) begin
-          coef[0] <= narrow_product;
-        end
-      end
-      default: begin
-      end
-    endcase
+    if (step[2]) begin
+      width_scale <= narrow_product;
+    end
+    if (step[3]) begin
+      height_scale <= narrow_product;
+    end
+    if (step[4]) begin
+      x_value <= add_sum;
+      x_floor <= floor_value;
+      x_start <= floor_clamped;
+      x_infinite <= floor_infinite;
+    end
+    if (step[5]) begin
+      y_value <= add_sum;
+      y_floor <= floor_value;
+      y_start <= floor_clamped;
+      y_infinite <= floor_infinite;
+    end
+    if (step[7]) begin
+      lx <= fraction_now;
+    end
+    if (step[8]) begin
+      ly <= fraction_now;
+    end
+    if (step[9]) begin
+      hx <= add_sum;
+    end
+    if (step[10]) begin
+      hy <= add_sum;
+      weight[3] <= wide_product;
+    end
+    if (step[11]) begin
+      weight[2] <= wide_product;
+    end
+    if (step[12]) begin
+      weight[1] <= wide_product;
+      coef[3] <= narrow_product;
+    end
+    if (step[13]) begin
+      weight[0] <= wide_product;
+      coef[2] <= narrow_product;
+    end
+    if (step[14]) begin
+      coef[1] <= narrow_product;
+    end
+    if (step[15] && !held) begin
+      coef[0] <= narrow_product;
+    end
   end
 
   // corners on the map and in the window, step 6
@@ -402,7 +393,7 @@ module dab_front_end #(
   logic [4:0] corner_pixel [4];
 
   always_comb begin
-    bad = in_loc_x[30:23] == 8'hff || in_loc_y[30:23] == 8'hff;
+    bad = in_x_exponent == 8'hff || in_loc_y[30:23] == 8'hff;
     for (int k = 0; k < 4; k++) begin
       on_map[k] = on_x[k%2] && on_y[k/2];
       in_window[k] = in_x[k%2] && in_y[k/2];

@@ -98,12 +98,12 @@ module dab_gather #(
 
   // a load into the buffer being gathered would collide on its port
   property no_port_collision;
-    @(posedge clk) disable iff (rst) !(read && load_valid && load_buffer == active_buffer);
+    @(posedge clk) disable iff (rst !== 1'b0) !(read && load_valid && load_buffer == active_buffer);
   endproperty
   assert property (no_port_collision);
 
   property no_start_in_slot;
-    @(posedge clk) disable iff (rst) !(start && active);
+    @(posedge clk) disable iff (rst !== 1'b0) !(start && active);
   endproperty
   assert property (no_start_in_slot);
 

@@ -54,7 +54,7 @@ module dab_lane #(
     .gated_clk(lane_clk)
   );
 
-  // output gradient channels, two cycles late to meet the value words
+  // output gradient channels, one cycle late for the scatter and two for the dot
   logic [CW-1:0] channels_late [1:2];
 
   always_ff @(posedge lane_clk) begin
@@ -135,7 +135,7 @@ module dab_lane #(
     .start_enable(cmd_enable),
     .start_pixel(cmd_pixel),
     .start_coef(cmd_coef),
-    .channels(channels_late[2]),
+    .channels(channels_late[1]),
     .drain_valid(drain_valid),
     .drain_addr(drain_addr),
     .clear_valid(clear_valid),
@@ -175,7 +175,7 @@ module dab_lane #(
   end
 
   property channels_with_sample;
-    @(posedge clk) disable iff (rst) start |-> bcast_valid;
+    @(posedge clk) disable iff (rst !== 1'b0) start |-> bcast_valid;
   endproperty
   assert property (channels_with_sample);
 

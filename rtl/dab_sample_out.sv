@@ -69,9 +69,18 @@ module dab_sample_out #(
     end
   end
 
+  // last is a control output, so it is reset with the valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      n_sgr_last <= 1'b0;
+    end else if (pop) begin
+      n_sgr_last <= entry[read_pointer][128];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {n_sgr_last, n_sgr_data} <= entry[read_pointer];
+      n_sgr_data <= entry[read_pointer][127:0];
     end
   end
 

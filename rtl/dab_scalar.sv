@@ -116,19 +116,19 @@ module dab_scalar #(
     end
   end
 
-  logic [1:0] lane [4];
+  logic [1:0]  lane [4];
+  logic [31:0] dot_first [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       lane[k] = 2'(k) ^ head.parity;
+      dot_first[k] = dot_sum[32*lane[k] +: 32];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (dot_valid[0]) begin
-      for (int k = 0; k < 4; k++) begin
-        corner_dot[k] <= dot_sum[32*lane[k] +: 32];
-      end
+      corner_dot <= dot_first;
     end
   end
 
@@ -144,6 +144,7 @@ module dab_scalar #(
   logic [31:0] add_a;
   logic [31:0] add_b;
   logic [31:0] add_sum;
+  logic [31:0] add_next;
   logic [31:0] mul_a;
   logic [31:0] mul_b;
   logic [31:0] mul_product;
@@ -157,78 +158,82 @@ module dab_scalar #(
     {ly, hy, lx, hx} = head.fractions;
   end
 
-  always_comb begin
-    add_a = corner_dot[1];
-    add_b = {!corner_dot[0][31], corner_dot[0][30:0]};
-    mul_a = w00;
-    mul_b = corner_dot[0];
-    unique case (1'b1)
-      step[1]: begin
-        add_a = corner_dot[3];
-        add_b = {!corner_dot[2][31], corner_dot[2][30:0]};
-        mul_a = w01;
-        mul_b = corner_dot[1];
-      end
-      step[2]: begin
-        add_a = corner_dot[2];
-        add_b = {!corner_dot[0][31], corner_dot[0][30:0]};
-        mul_a = hy;
-        mul_b = add_sum;
-      end
-      step[3]: begin
-        add_a = corner_dot[3];
-        add_b = {!corner_dot[1][31], corner_dot[1][30:0]};
-        mul_a = ly;
-        mul_b = add_sum;
-      end
-      step[4]: begin
-        add_a = temp_a;
-        add_b = temp_b;
-        mul_a = hx;
-        mul_b = add_sum;
-      end
-      step[5]: begin
-        add_a = temp_c;
-        add_b = mul_product;
-        mul_a = lx;
-        mul_b = add_sum;
-      end
-      step[6]: begin
-        mul_a = w10;
-        mul_b = corner_dot[2];
-      end
-      step[7]: begin
-        add_a = temp_d;
-        add_b = mul_product;
-        mul_a = head.scales[31:0];
-        mul_b = add_sum;
-      end
-      step[8]: begin
-        mul_a = w11;
-        mul_b = corner_dot[3];
-      end
-      step[9]: begin
-        mul_a = head.scales[63:32];
-        mul_b = add_sum;
-      end
-      step[10]: begin
-        add_a = temp_b;
-        add_b = mul_product;
-      end
-      step[12]: begin
-        add_a = temp_a;
-        add_b = add_sum;
-      end
-      default: begin
-      end
-    endcase
+  // Both units take their operands from registers loaded in the step before,
+  // so that no step decode sits in front of them. A sum is taken as it enters
+  // add_sum, a product only from mul_product, so an add waits three steps for
+  // the product that it reads.
+  always_ff @(posedge gated_clk) begin
+    if (dot_valid[0]) begin
+      add_a <= dot_first[1];
+      add_b <= {!dot_first[0][31], dot_first[0][30:0]};
+    end else if (step[0]) begin
+      add_a <= corner_dot[3];
+      add_b <= {!corner_dot[2][31], corner_dot[2][30:0]};
+    end else if (step[1]) begin
+      add_a <= corner_dot[2];
+      add_b <= {!corner_dot[0][31], corner_dot[0][30:0]};
+    end else if (step[2]) begin
+      add_a <= corner_dot[3];
+      add_b <= {!corner_dot[1][31], corner_dot[1][30:0]};
+    end else if (step[3]) begin
+      add_a <= temp_a;
+      add_b <= mul_product;
+    end else if (step[5]) begin
+      add_a <= temp_c;
+      add_b <= mul_product;
+    end else if (step[7]) begin
+      add_a <= temp_d;
+      add_b <= mul_product;
+    end else if (step[9]) begin
+      add_a <= temp_b;
+      add_b <= mul_product;
+    end else if (step[11]) begin
+      add_a <= temp_a;
+      add_b <= add_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (dot_valid[0]) begin
+      mul_a <= w00;
+      mul_b <= dot_first[0];
+    end else if (step[0]) begin
+      mul_a <= w01;
+      mul_b <= corner_dot[1];
+    end else if (step[1]) begin
+      mul_a <= hy;
+      mul_b <= add_next;
+    end else if (step[2]) begin
+      mul_a <= ly;
+      mul_b <= add_next;
+    end else if (step[3]) begin
+      mul_a <= hx;
+      mul_b <= add_next;
+    end else if (step[4]) begin
+      mul_a <= lx;
+      mul_b <= add_next;
+    end else if (step[5]) begin
+      mul_a <= w10;
+      mul_b <= corner_dot[2];
+    end else if (step[6]) begin
+      mul_a <= w11;
+      mul_b <= corner_dot[3];
+    end else if (step[7]) begin
+      mul_a <= head.scales[31:0];
+      mul_b <= add_next;
+    end else if (step[9]) begin
+      mul_a <= head.scales[63:32];
+      mul_b <= add_next;
+    end
   end
 
   dab_fp_add add (
     .clk(gated_clk),
+    .load(1'b1),
     .a(add_a),
     .b(add_b),
-    .sum(add_sum)
+    .sum(add_sum),
+    .next_sum(add_next)
   );
 
   dab_fp_mul #(
@@ -242,32 +247,25 @@ module dab_scalar #(
   );
 
   always_ff @(posedge gated_clk) begin
-    unique case (1'b1)
-      step[2]: begin
-        temp_a <= mul_product;
-      end
-      step[3]: begin
-        temp_b <= mul_product;
-      end
-      step[4]: begin
-        temp_c <= mul_product;
-      end
-      step[6]: begin
-        temp_d <= mul_product;
-        temp_a <= add_sum;
-      end
-      step[8]: begin
-        temp_b <= mul_product;
-      end
-      step[9]: begin
-        temp_c <= mul_product;
-      end
-      step[11]: begin
-        temp_d <= mul_product;
-      end
-      default: begin
-      end
-    endcase
+    if (step[2]) begin
+      temp_a <= mul_product;
+    end
+    if (step[4]) begin
+      temp_c <= mul_product;
+    end
+    if (step[6]) begin
+      temp_d <= mul_product;
+      temp_a <= add_sum;
+    end
+    if (step[8]) begin
+      temp_b <= mul_product;
+    end
+    if (step[10]) begin
+      temp_c <= mul_product;
+    end
+    if (step[12]) begin
+      temp_d <= mul_product;
+    end
   end
 
   // result beat, +0 gradients for a flagged sample
@@ -296,17 +294,17 @@ module dab_scalar #(
   end
 
   property side_before_dots;
-    @(posedge clk) disable iff (rst) dot_valid[0] |-> count != '0 && !running;
+    @(posedge clk) disable iff (rst !== 1'b0) dot_valid[0] |-> count != '0 && !running;
   endproperty
   assert property (side_before_dots);
 
   property dots_together;
-    @(posedge clk) disable iff (rst) dot_valid == 4'd0 || dot_valid == 4'hf;
+    @(posedge clk) disable iff (rst !== 1'b0) dot_valid == 4'd0 || dot_valid == 4'hf;
   endproperty
   assert property (dots_together);
 
   property side_room;
-    @(posedge clk) disable iff (rst) side_valid |-> count < (POINTER+1)'(SIDE_DEPTH) || pop;
+    @(posedge clk) disable iff (rst !== 1'b0) side_valid |-> count < (POINTER+1)'(SIDE_DEPTH) || pop;
   endproperty
   assert property (side_room);
 

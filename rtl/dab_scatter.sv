@@ -48,17 +48,13 @@ module dab_scatter #(
     end
   end
 
-  // coefficient times output gradient, two cycles after the channels arrive
-  logic [31:0] coef_first;
+  // coefficient times output gradient, one cycle after the channels arrive
   logic [31:0] coef;
   logic [31:0] products [CPC];
 
   always_ff @(posedge clk) begin
     if (start) begin
-      coef_first <= start_coef;
-    end
-    if (start_line[1]) begin
-      coef <= coef_first;
+      coef <= start_coef;
     end
   end
 
@@ -118,10 +114,6 @@ module dab_scatter #(
   logic [5:1]   read_line;
   logic [7:0]   addr_line [1:5];
   logic [127:0] read_word;
-  logic [31:0]  pair_low;
-  logic [31:0]  pair_high;
-  logic [31:0]  old_low;
-  logic [31:0]  old_high;
   logic [31:0]  sum_low;
   logic [31:0]  sum_high;
   logic [31:0]  hold_low;
@@ -149,6 +141,14 @@ module dab_scatter #(
     end
   end
 
+  // The adders order their operands a cycle ahead, as they arrive: words 0
+  // and 1 of the read at read_line[1], words 2 and 3 at read_line[2].
+  logic        pair_load;
+  logic [31:0] pair_low;
+  logic [31:0] pair_high;
+  logic [31:0] old_low;
+  logic [31:0] old_high;
+
   if (CPC == 2) begin : g_pair
     always_comb begin
       pair_low = products[0];
@@ -163,28 +163,37 @@ module dab_scatter #(
     end
 
     always_comb begin
-      pair_low = read_line[2] ? delayed[2] : delayed[1];
-      pair_high = read_line[2] ? delayed[1] : products[0];
+      pair_low = read_line[1] ? delayed[2] : delayed[1];
+      pair_high = read_line[1] ? delayed[1] : products[0];
     end
   end
 
   always_comb begin
-    old_low = read_line[2] ? read_word[31:0] : read_word[95:64];
-    old_high = read_line[2] ? read_word[63:32] : read_word[127:96];
+    pair_load = read_line[1] || read_line[2];
+    old_low = read_line[1] ? grad_read_data[31:0] : read_word[95:64];
+    old_high = read_line[1] ? grad_read_data[63:32] : read_word[127:96];
   end
 
-  dab_fp_add add_low (
+  dab_fp_add #(
+    .EARLY(1'b1)
+  ) add_low (
     .clk(clk),
+    .load(pair_load),
     .a(old_low),
     .b(pair_low),
-    .sum(sum_low)
+    .sum(sum_low),
+    .next_sum()
   );
 
-  dab_fp_add add_high (
+  dab_fp_add #(
+    .EARLY(1'b1)
+  ) add_high (
     .clk(clk),
+    .load(pair_load),
     .a(old_high),
     .b(pair_high),
-    .sum(sum_high)
+    .sum(sum_high),
+    .next_sum()
   );
 
   // drain read with its clear one cycle later
@@ -230,7 +239,7 @@ module dab_scatter #(
 
   // checks
   property no_read_of_pending_write;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       !(read && ((read_line[1] && addr_line[1] == read_addr) ||
                  (read_line[2] && addr_line[2] == read_addr) ||
                  (read_line[3] && addr_line[3] == read_addr) ||
@@ -240,7 +249,7 @@ module dab_scatter #(
   assert property (no_read_of_pending_write);
 
   property one_request_per_cycle;
-    @(posedge clk) disable iff (rst) $onehot0({read, write, drain_valid, drain_line, clear_valid});
+    @(posedge clk) disable iff (rst !== 1'b0) $onehot0({read, write, drain_valid, drain_line, clear_valid});
   endproperty
   assert property (one_request_per_cycle);
 

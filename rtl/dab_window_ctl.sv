@@ -20,13 +20,13 @@ module dab_window_ctl (
   output logic        active_buffer,
   output logic        drain_start,
 
-  input  logic [55:0] next_width,
-  input  logic [55:0] next_height,
-  input  logic [55:0] next_origin_x,
-  input  logic [55:0] next_origin_y,
-  input  logic [31:0] next_window_w,
-  input  logic [31:0] next_window_h,
-  input  logic [27:0] next_base,
+  input  logic [55:0] slot_width,
+  input  logic [55:0] slot_height,
+  input  logic [55:0] slot_origin_x,
+  input  logic [55:0] slot_origin_y,
+  input  logic [31:0] slot_window_w,
+  input  logic [31:0] slot_window_h,
+  input  logic [27:0] slot_base,
 
   output logic [55:0] level_width,
   output logic [55:0] level_height,
@@ -99,17 +99,16 @@ module dab_window_ctl (
     end
   end
 
-  // Geometry crosses from the register file as qualified data. It is stable
-  // while the slot is full, and is taken only at a swap.
+  // geometry taken from the slot at a swap
   always_ff @(posedge clk) begin
     if (window_swap) begin
-      level_width <= next_width;
-      level_height <= next_height;
-      level_origin_x <= next_origin_x;
-      level_origin_y <= next_origin_y;
-      level_window_w <= next_window_w;
-      level_window_h <= next_window_h;
-      level_base <= next_base;
+      level_width <= slot_width;
+      level_height <= slot_height;
+      level_origin_x <= slot_origin_x;
+      level_origin_y <= slot_origin_y;
+      level_window_w <= slot_window_w;
+      level_window_h <= slot_window_h;
+      level_base <= slot_base;
     end
   end
 
