@@ -66,6 +66,7 @@
       "+test=single",
       "+test=edge",
       "+test=protocol",
+      "+test=pacing",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=commits",

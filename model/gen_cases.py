@@ -528,6 +528,16 @@ def arithmetic_queries(rng, layout, load_beats, tag):
     return queries
 
 
+def pacing():
+    rng = random.Random(1010)
+    case = Case('pacing')
+    layouts = [level_layout(rng, 1)]
+    loads = [values_load(rng)]
+    queries = [beats_of(rng, queries_of(rng, layouts[0], 4, lambda q: 16, in_window_sample, 0xA00))]
+    case.segment(layouts, loads, queries)
+    return case
+
+
 def backpressure():
     rng = random.Random(404)
     case = Case('backpressure')
@@ -640,7 +650,7 @@ def registers():
 def main():
     os.makedirs(CASES, exist_ok=True)
     names = sys.argv[1:]
-    builders = [workload, single, edge, backpressure, commits, reset_core, reset_apb, protocol, registers]
+    builders = [workload, single, edge, pacing, backpressure, commits, reset_core, reset_apb, protocol, registers]
     for build in builders:
         if names and build.__name__ not in names:
             continue

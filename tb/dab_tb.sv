@@ -291,6 +291,9 @@ module dab_tb;
   int query_gap = 0;
   longint first_query_cycle = -1;
   int query_blocked_until = -1;
+  int sample_spacing = 0;
+  longint last_sample_cycle = -1000;
+  bit sample_beat [0:QUERY_DEPTH-1];
 
   always @(posedge core_clk) begin
     bit taken;
@@ -306,12 +309,16 @@ module dab_tb;
       for (int k = 0; k < 8; k++)
         if (query_next + 1 == info(input_segment, 36 + k))
           query_blocked_until = info(input_segment, 8) + 1024 * k + (k + 1 < info(input_segment, 0) ? 512 : 1025);
+      if (sample_beat[query_next])
+        last_sample_cycle = cycle;
       query_next++;
     end
     offer = 1'b0;
     if (query_next < query_end && query_next < query_hold) begin
       if (n_qry_valid && !taken)
         offer = 1'b1;
+      else if (sample_spacing > 0 && sample_beat[query_next] && cycle + 1 - last_sample_cycle < longint'(sample_spacing))
+        offer = 1'b0;
       else if (query_gap_mode == 1)
         offer = cycle[0];
       else if (query_gap_mode == 2)
@@ -706,6 +713,13 @@ module dab_tb;
     drain_rate_check = 1'b1;
     run_stream(1'b1);
     report_rate("single_", info(0, 0));
+  endtask
+
+  // samples 31 cycles apart, one less than a slot, so that the wait of a prepared sample for the
+  // slot ahead of it grows by one cycle a sample and takes every length up to half a slot
+  task automatic run_pacing();
+    sample_spacing = 31;
+    run_stream();
   endtask
 
   task automatic run_backpressure();
@@ -1130,6 +1144,19 @@ module dab_tb;
     check_geometry(info(0, 18));
   endtask
 
+  // beats 5 onwards of a query are samples; a beat with last ends the query or command
+  task automatic mark_sample_beats();
+    int position;
+    position = 0;
+    for (int i = 0; i < QUERY_DEPTH; i++) begin
+      sample_beat[i] = position >= 5;
+      if ($isunknown(query_mem[i]) || query_mem[i][128])
+        position = 0;
+      else
+        position++;
+    end
+  endtask
+
   // start
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1149,6 +1176,7 @@ module dab_tb;
       $display("BENCH FAIL: no test data for %s in tests/cases", test_name);
       $fatal(1, "missing test data");
     end
+    mark_sample_beats();
     if (test_name == "workload" || test_name == "single")
       watchdog_us = 120.0;
     else if (test_name == "backpressure")
@@ -1170,6 +1198,7 @@ module dab_tb;
       "workload": run_workload();
       "single": run_single();
       "edge", "protocol": run_stream();
+      "pacing": run_pacing();
       "backpressure": run_backpressure();
       "commits": run_commits();
       "reset_core": run_reset_core();
