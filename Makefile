@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 include scripts/checks.mk
 
 .PHONY: synth synth-cpc2 floorplan pdn scan-swap global-place scan-stitch detail-place place \
-	cts global-route detail-route route fill final gds signoff \
+	cts global-route detail-route route fill final gds eco views signoff \
 	ci ci-flow flow-check flow-check-bad floorplan-check floorplan-check-bad ir-report layout-picture \
 	routed-picture clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -47,6 +47,8 @@ route: detail-route
 fill: $(FLOW)/11_fill/$(DESIGN).odb
 gds: $(FLOW)/12_final/$(DESIGN).gds
 final: $(FLOW)/12_final/$(DESIGN).odb gds
+eco: $(FLOW)/13_eco/$(DESIGN).odb $(FLOW)/13_eco/$(DESIGN).gds
+views: $(FLOW)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(FLOW)/views/$(DESIGN)_$(corner).lib)
 ci-flow: flow-check
 
 # a stage runs again only when the content of its inputs changes: each stage's input digest
@@ -71,6 +73,7 @@ $(FLOW)/9_global_route/inputs.sha256: flow/global_route.tcl $(TIMING) $(FLOW)/8_
 $(FLOW)/10_detail_route/inputs.sha256: flow/detail_route.tcl $(TIMING) $(FLOW)/9_global_route/$(DESIGN).odb
 $(FLOW)/11_fill/inputs.sha256: flow/fill.tcl flow/settings.tcl $(FLOW)/10_detail_route/$(DESIGN).odb
 $(FLOW)/12_final/inputs.sha256: flow/final.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/11_fill/$(DESIGN).odb
+$(FLOW)/13_eco/inputs.sha256: flow/eco.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/12_final/$(DESIGN).odb
 
 $(FLOW)/1_synth/$(DESIGN).v: $(FLOW)/1_synth/inputs.sha256
 	$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(RTL))
@@ -111,10 +114,20 @@ $(FLOW)/11_fill/$(DESIGN).odb: $(FLOW)/11_fill/inputs.sha256
 $(FLOW)/12_final/$(DESIGN).odb: $(FLOW)/12_final/inputs.sha256
 	$(call layout,$(@D)/log,flow/final.tcl)
 
+$(FLOW)/13_eco/$(DESIGN).odb: $(FLOW)/13_eco/inputs.sha256
+	$(call layout,$(@D)/log,flow/eco.tcl)
+
 # the kit's cells and the platform's layer map at run time; the srams have no layout of their own
-$(FLOW)/12_final/$(DESIGN).gds: $(FLOW)/12_final/$(DESIGN).odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW)/12_final/$(DESIGN).def $@ $(PLATFORM)/KLayout/asap7.lyt 'fakeram_.*' \
+$(FLOW)/%/$(DESIGN).gds: $(FLOW)/%/$(DESIGN).odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW)/$*/$(DESIGN).def $@ $(PLATFORM)/KLayout/asap7.lyt 'fakeram_.*' \
 	    $(TECH_LEF) $(LEFS) -- $(CELL_GDS) > $(@D)/gds.log
+
+# hand-off views, each corner's timing view in a session of its own; the abstract comes with the slow one
+$(FLOW)/views/$(DESIGN)_%.lib: $(FLOW)/12_final/$(DESIGN).odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(call layout,$(@D)/$*.log,flow/views.tcl)
+
+$(FLOW)/views/$(DESIGN).lef: $(FLOW)/views/$(DESIGN)_slow.lib ;
 
 # from a clean checkout every stage is built first, since each follows its inputs' content
 signoff: final

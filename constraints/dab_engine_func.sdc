@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
-# core clock
+# core clock, 1149.4 ps for the first revision; the second revision's ECO and sign-off
+# give its period in CORE_PERIOD_PS
 set core_period 1149.4
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_period $::env(CORE_PERIOD_PS) }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
