@@ -129,9 +129,16 @@ $(FLOW)/views/$(DESIGN)_%.lib: $(FLOW)/12_final/$(DESIGN).odb flow/views.tcl $(F
 
 $(FLOW)/views/$(DESIGN).lef: $(FLOW)/views/$(DESIGN)_slow.lib ;
 
-# from a clean checkout every stage is built first, since each follows its inputs' content
-signoff: final
-	signoff run signoff/$(DESIGN).toml
+# both revisions, each with the sign-off command and the own checks; every step runs, and any failure
+# fails the target at the end. From a clean checkout every stage is built first, since each
+# follows its inputs' content
+signoff: final eco
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off-870"; \
+	$(MAKE) --no-print-directory own-checks STAGE=12_final || failed="$$failed own-checks-870"; \
+	signoff run signoff/$(DESIGN)_900.toml || failed="$$failed sign-off-900"; \
+	$(MAKE) --no-print-directory own-checks STAGE=13_eco || failed="$$failed own-checks-900"; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
 # checks on the last database of the ci flow, in both modes: constraints, macros and supplies
 CHECK_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
@@ -156,9 +163,9 @@ flow-check-bad: $(FLOW)/6_scan_stitch/$(DESIGN).odb
 	! $(MAKE) --no-print-directory flow-check CHECK_SDCS=$(FLOW)/checks/open_outputs.sdc
 	! $(MAKE) --no-print-directory flow-check CHECK_SDCS=$(FLOW)/checks/missing_port.sdc
 
+PLACED_DEF ?= $(FLOW)/6_scan_stitch/$(DESIGN).def
 floorplan-check: $(FLOW)/4_scan_swap/$(DESIGN).odb $(FLOW)/6_scan_stitch/$(DESIGN).odb
-	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW)/4_scan_swap/$(DESIGN).def \
-	    $(FLOW)/6_scan_stitch/$(DESIGN).def $(LEFS)
+	python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW)/4_scan_swap/$(DESIGN).def $(PLACED_DEF) $(LEFS)
 
 # the floorplan check must fail on wrong settings and on a value macro turned to face west, and on a
 # value column whose upper macro sits on the top edge of the lower one (44.16 um)
@@ -194,7 +201,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 signoff_partial = { signoff run $(SIGNOFF_CONFIG) -j 4 $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 	test $$status -eq 0 && grep -q '^SIGNOFF PARTIAL' $(2) && ! grep -q '^FAIL' $(2); }
 
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 BENCH_OUT := build/signoff/bench
 bench:
 	@mkdir -p $(dir $(BENCH_OUT))
@@ -229,3 +236,10 @@ routed-picture: $(FLOW)/12_final/$(DESIGN).odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# excerpts of the reports of the last flow run, for the run records: RUN=NAME
+RUN ?=
+STAGES_REPORTED := 2_floorplan 7_detail_place 8_cts 9_global_route 10_detail_route 12_final 13_eco
+run-reports:
+	test -n "$(RUN)"
+	scripts/report_excerpts.sh runs/reports/$(RUN) $(FLOW) $(STAGES_REPORTED)

@@ -303,7 +303,8 @@ def check_chains(design, directions):
     on_chain = set()
     lengths = []
     def next_stop(net, port):
-        # the next SI or the scan output behind a net, through the buffers that repair put in
+        # the next SI or the scan output behind a net, through the buffers, delay cells and
+        # inverter pairs that repair put in
         queue, seen = [net], set()
         while queue:
             net = queue.pop(0)
@@ -316,7 +317,7 @@ def check_chains(design, directions):
                 if inst != "PIN" and pin == "SI":
                     return inst
             for inst, pin in loads.get(net, []):
-                if inst != "PIN" and pin == "A" and re.match(r"BUF", components[inst][0]):
+                if inst != "PIN" and pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", components[inst][0]):
                     queue.append(pin_of[inst].get("Y"))
         return None
 

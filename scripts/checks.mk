@@ -5,7 +5,8 @@ checks_goal := $(.DEFAULT_GOAL)
 CHECKS := build/checks
 SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad slvt-share slvt-share-bad
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad slvt-share slvt-share-bad clock-check clock-check-bad \
+	own-checks own-checks-bad
 
 # cell models
 # the kit models its RVT cells alone, so the LVT and SLVT ones are renamed copies made at run time
@@ -25,7 +26,8 @@ $(CHECKS)/cells/SL_%.v: $(PLATFORM)/verilog/stdcell/%.v
 # scan shift
 # chain lengths come from the stitch report, and the inversion of each chain from the netlist
 SCAN_REPORT := $(FLOW)/6_scan_stitch/chains.txt
-SCAN_NETLIST := $(FLOW)/6_scan_stitch/$(DESIGN).v
+SCAN_NETLIST ?= $(FLOW)/6_scan_stitch/$(DESIGN).v
+SCAN_NAME ?= stitched
 SCAN := $(CHECKS)/scan
 
 # trace and shift: NAME, NETLIST
@@ -37,7 +39,7 @@ scan_shift = { status=0; \
 
 scan-sim: $(SCAN_NETLIST) $(CELL_COPIES) tests/scan_shift_tb.sv scripts/scan_chains.py
 	@mkdir -p $(SCAN)
-	@$(call scan_shift,stitched,$(SCAN_NETLIST))
+	@$(call scan_shift,$(SCAN_NAME),$(SCAN_NETLIST))
 
 # the shift must fail on a copy with the link into flop 500 of chain 7 tied low,
 # and on one with the links into flops 100 and 200 of chain 3 swapped
@@ -89,5 +91,37 @@ slvt-share-bad: $(FLOW)/6_scan_stitch/$(DESIGN).odb
 	! $(cell_mix) $(CHECKS)/mix/slvt.def > $(CHECKS)/mix/slvt.log
 	cat $(CHECKS)/mix/slvt.log
 	grep -q '^FAIL: SLVT share' $(CHECKS)/mix/slvt.log
+
+# clock insertion and skew, against the budgets of the plan
+CLOCK_REPORT ?= $(FLOW)/12_final/clock.rpt
+CLOCK_BUDGETS := core_clk=400 apb_clk=400
+
+clock-check: $(CLOCK_REPORT) scripts/check_clock.py
+	@python3 scripts/check_clock.py $(CLOCK_REPORT) $(CLOCK_BUDGETS)
+
+# the check must fail on a report whose port registers lie 61 ps from the core clock's mean
+clock-check-bad: $(CLOCK_REPORT) scripts/check_clock.py
+	@mkdir -p $(CHECKS)/clock
+	sed -E '0,/^(core_clk +slow +[0-9]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+) +[0-9.]+/s//\1 61.0/' \
+	    $(CLOCK_REPORT) > $(CHECKS)/clock/far_ports.rpt
+	! python3 scripts/check_clock.py $(CHECKS)/clock/far_ports.rpt $(CLOCK_BUDGETS) > $(CHECKS)/clock/far_ports.log
+	grep 'FAIL: core_clk slow: .* 61.0 ps' $(CHECKS)/clock/far_ports.log
+
+# every own check on a finished layout (STAGE), each run even when another fails
+STAGE ?= 12_final
+own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
+	@failed=""; \
+	for check in scan-sim reset-sim slvt-share floorplan-check clock-check; do \
+	    echo "== $$check on $(STAGE)"; \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW)/$(STAGE)/$(DESIGN).v SCAN_NAME=$(STAGE) \
+	        CELL_MIX_DEF=$(FLOW)/$(STAGE)/$(DESIGN).def PLACED_DEF=$(FLOW)/$(STAGE)/$(DESIGN).def \
+	        CLOCK_REPORT=$(FLOW)/$(STAGE)/clock.rpt || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: own checks on $(STAGE):$$failed"; exit 1; fi; \
+	echo "PASS: own checks on $(STAGE)"
+
+# each own check seen to fail on its bad input
+own-checks-bad:
+	$(MAKE) --no-print-directory scan-sim-bad reset-sim-bad slvt-share-bad floorplan-check-bad clock-check-bad flow-check-bad
 
 .DEFAULT_GOAL := $(checks_goal)
