@@ -64,15 +64,24 @@ reset-sim: $(RTL) $(SRAM_MODELS) tests/reset_x_tb.sv tests/reset_x_icg.sv
 	@mkdir -p $(RESET)
 	@$(call reset_x,rtl,$(RTL))
 
-# the run must fail on a copy whose lane clock gate is left closed in reset
+# copy of the rtl sources: NAME
+reset_x_copy = rm -rf $(RESET)/$(1) && mkdir -p $(RESET)/$(1) && cp $(RTL) $(RESET)/$(1)/
+
+# The run must fail on a copy whose lane clock gate is left closed in reset,
+# and on one whose front-end gate is. The front end drives no port that shows
+# the unknowns, so the second copy is caught by the gated state after the sweep.
 reset-sim-bad: $(RTL) $(SRAM_MODELS) tests/reset_x_tb.sv tests/reset_x_icg.sv
-	rm -rf $(RESET)/ungated
-	mkdir -p $(RESET)/ungated
-	cp $(RTL) $(RESET)/ungated/
+	$(call reset_x_copy,ungated)
 	sed -i 's/ || gate_force;/;/' $(RESET)/ungated/dab_lane.sv
 	! cmp -s rtl/dab_lane.sv $(RESET)/ungated/dab_lane.sv
 	! $(call reset_x,ungated,$(addprefix $(RESET)/ungated/,$(notdir $(RTL))))
 	grep -q '^reset sim: s_drn_valid unknown' $(RESET)/ungated.log
+
+	$(call reset_x_copy,front_end_ungated)
+	sed -i "/u_front_end (/,/);/ s/\.gate_force(gate_force)/.gate_force(1'b0)/" $(RESET)/front_end_ungated/dab_engine.sv
+	test "$$(diff rtl/dab_engine.sv $(RESET)/front_end_ungated/dab_engine.sv | grep -c '^>')" -eq 1
+	! $(call reset_x,front_end_ungated,$(addprefix $(RESET)/front_end_ungated/,$(notdir $(RTL))))
+	grep -q '^reset sim: u_front_end.ready_valid unknown' $(RESET)/front_end_ungated.log
 
 # threshold voltage mix, utilization and outline
 # the floorplan figures come from the scan swap, the first design with every scan twin in;

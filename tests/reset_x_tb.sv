@@ -80,11 +80,12 @@ module reset_x_tb;
   bit checking = 1'b0;
   int unsigned core_checks = 0;
   int unsigned apb_checks = 0;
+  int unsigned state_checks = 0;
   int unsigned failures = 0;
   int unsigned unknown_count [string];
   time first_unknown [string];
 
-  task automatic check(string name, logic value);
+  task automatic check(string name, logic [31:0] value);
     if ($isunknown(value)) begin
       failures++;
       if (!unknown_count.exists(name)) begin
@@ -115,6 +116,55 @@ module reset_x_tb;
     end
   end
 
+  // gated units, once the clear sweep has ended
+  // Flops behind a clock gate see reset only while reset or the sweep holds the
+  // gate open. The front end's state reaches no port while idle, so it is read here.
+  bit swept = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && dut.core_busy === 1'b0) begin
+      swept = 1'b1;
+    end
+    if (swept) begin
+      state_checks++;
+
+      check("u_front_end.gate_enable", dut.u_front_end.gate_enable);
+      check("u_front_end.phase", dut.u_front_end.phase);
+      check("u_front_end.prep_busy", dut.u_front_end.prep_busy);
+      check("u_front_end.held", dut.u_front_end.held);
+      check("u_front_end.step", dut.u_front_end.step);
+      check("u_front_end.ready_valid", dut.u_front_end.ready_valid);
+      check("u_front_end.issue_valid", dut.u_front_end.issue_valid);
+      check("u_front_end.token_pending", dut.u_front_end.token_pending);
+      check("u_front_end.cmd_valid", dut.u_front_end.cmd_valid);
+      check("u_front_end.slot_timer", dut.u_front_end.slot_timer);
+
+      check("u_scalar.gate_enable", dut.u_scalar.gate_enable);
+      check("u_scalar.count", dut.u_scalar.count);
+      check("u_scalar.write_pointer", dut.u_scalar.write_pointer);
+      check("u_scalar.read_pointer", dut.u_scalar.read_pointer);
+      check("u_scalar.running", dut.u_scalar.running);
+      check("u_scalar.step", dut.u_scalar.step);
+
+      check("u_lane_0.gate_enable", dut.u_lane_0.gate_enable);
+      check("u_lane_0.busy", dut.u_lane_0.busy);
+      check("u_lane_0.retire_pending", dut.u_lane_0.retire_pending);
+      check("u_lane_0.lane_retired", dut.u_lane_0.lane_retired);
+      check("u_lane_1.gate_enable", dut.u_lane_1.gate_enable);
+      check("u_lane_1.busy", dut.u_lane_1.busy);
+      check("u_lane_1.retire_pending", dut.u_lane_1.retire_pending);
+      check("u_lane_1.lane_retired", dut.u_lane_1.lane_retired);
+      check("u_lane_2.gate_enable", dut.u_lane_2.gate_enable);
+      check("u_lane_2.busy", dut.u_lane_2.busy);
+      check("u_lane_2.retire_pending", dut.u_lane_2.retire_pending);
+      check("u_lane_2.lane_retired", dut.u_lane_2.lane_retired);
+      check("u_lane_3.gate_enable", dut.u_lane_3.gate_enable);
+      check("u_lane_3.busy", dut.u_lane_3.busy);
+      check("u_lane_3.retire_pending", dut.u_lane_3.retire_pending);
+      check("u_lane_3.lane_retired", dut.u_lane_3.lane_retired);
+    end
+  end
+
   initial begin
     repeat (CHECK_FROM_APB_CYCLE) @(posedge apb_clk);
     checking = 1'b1;
@@ -129,11 +179,14 @@ module reset_x_tb;
 
     foreach (unknown_count[name])
       $display("reset sim: %s unknown in %0d checks, first at %0t ps", name, unknown_count[name], first_unknown[name]);
-    if (failures != 0) begin
-      $display("reset sim: FAIL, %0d unknown samples of the control outputs in %0d core and %0d apb cycles", failures, core_checks, apb_checks);
-      $error("control outputs unknown after reset");
+    if (state_checks == 0) begin
+      $display("reset sim: FAIL, the clear sweep did not end within %0d core cycles of reset", RUN_CORE_CYCLES);
+      $error("clear sweep not ended");
+    end else if (failures != 0) begin
+      $display("reset sim: FAIL, %0d unknown samples of the control outputs in %0d core and %0d apb cycles and of the gated state in %0d core cycles after the sweep", failures, core_checks, apb_checks, state_checks);
+      $error("control outputs or gated state unknown after reset");
     end else begin
-      $display("reset sim: pass, 8 control outputs known in %0d core and %0d apb cycles", core_checks, apb_checks);
+      $display("reset sim: pass, 8 control outputs known in %0d core and %0d apb cycles, 32 gated states known in %0d core cycles after the sweep", core_checks, apb_checks, state_checks);
     end
     $finish;
   end
