@@ -24,8 +24,9 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        can stay unknown, or start from a stale 1 and send a false sample beat.
      - Every clock gate's enable is also asserted while its domain is in
        reset and during the clear sweep.
-     - Four-state reset simulation (no control output unknown after reset);
-       gate-level runs from random starts.
+     - Four-state reset simulation (no control output unknown after reset,
+       and the control state of the front end, scalar unit and lanes known
+       once the clear sweep ends); gate-level runs from random starts.
    * - R2
      - high
      - Utilization counted over the core outside the macros gave a strip only
@@ -49,7 +50,7 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        still read 1 at the next edge, and the beat was lost in reset.
      - Each ready output is forced low by its domain's reset through one gate
        before the pin.
-     - ``test=resets``: each reset alone in mid-traffic with valid held high;
+     - ``test=reset_core`` and ``test=reset_apb``: each reset alone in mid-traffic with valid held high;
        no beat taken while ready is 0.
    * - R5
      - medium
@@ -59,7 +60,7 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - The core's reset and sweep state reaches the APB domain: counter reads
        end at once with ``apb_pslverr``, a commit in progress is dropped and
        ``RECOMMIT`` is set.
-     - ``test=resets``: a counter read and a commit during a core reset, an
+     - ``test=reset_core``: a counter read and a commit during a core reset, an
        access in the first cycle after each reset.
    * - R6
      - medium
@@ -84,7 +85,8 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        than the 4% of instances allowed.
      - The 870 MHz flow repairs setup with a 20 ps margin; SLVT at most 20%
        at 870 MHz; the ECO locks unchanged cells during legalization.
-     - ECO round log and the 900 MHz sign-off run (not run yet).
+     - ECO run ``p04``: 1,274 cells added (1.5% of 86,228), none moved or
+       resized; 900 MHz sign-off runs ``s03`` and ``s05``.
    * - R9
      - low
      - The size limit lets synthesis reach three times the planned cells.
@@ -100,7 +102,7 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - The reset synchronizer's output passes two further unscanned flops
        before any use, ready gating and clock-gate enables included, so
        assertion and release are both synchronous and timed.
-     - Reset paths timed as ordinary paths in sign-off; ``test=resets``:
+     - Reset paths timed as ordinary paths in sign-off; ``test=reset_apb``:
        APB reset asserted around a commit.
    * - C2
      - medium
@@ -109,7 +111,7 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - After a core reset the core takes no commit until the clear sweep has
        ended and it has seen the request low. The APB side refuses commits
        while ``CORE_RESET`` is 1.
-     - ``test=resets``: a commit request held across a core reset.
+     - ``test=reset_core``: a commit request held across a core reset.
    * - C3
      - medium
      - A core reset in mid-transfer left the streams out of step with
@@ -118,5 +120,5 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - A core reset aborts all four streams, neighbours restart at a first
        beat, and a load whose last beat is not beat 511 is rejected and
        counted in ``LOAD_ERRORS``.
-     - ``test=resets`` (load cut at beat 200, drain cut mid-way);
+     - ``test=reset_core`` (load cut at beat 200, drain cut mid-way);
        ``test=protocol`` (early and missing ``s_val_last``).

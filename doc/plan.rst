@@ -333,6 +333,54 @@ first stage.
 The design is one flat level. There is no hierarchy of hardened blocks, so
 flat timing across levels does not apply.
 
+Clock trees
+-----------
+
+The core clock enters at mid-height on the west edge. A trunk of fixed
+buffers on M5, at twice the width and spacing, runs along the center line to a
+hub between the lane channels, where one buffer for each side drives the lane
+clock gates of that side and a third drives the center. Each lane gate sits in
+its lane's channel, so that mirrored lanes are reached alike. The tree builder
+balances the trees below the gates against each other. The SRAMs are taken
+off the clock before the tree is built and then hung on the register tree,
+each through a buffer of its own beside its clock pin, so that every SRAM is
+clocked with the registers around it. The APB clock has a tree of its own
+over the register file.
+
+Insertion delay counts against the output ports. A south output leaves its
+register next to the pin with 540 ps at 870 MHz (520 ps at 900 MHz) for the
+insertion delay, the register's clock-to-output delay of about 50 ps, and its
+pin wire and one gate. An insertion delay of 400 ps at SS leaves 90 to 70 ps
+for the wire and gate, which the placed port registers need. Skew is held to
+5% of the period (and never under 30 ps), the same bar that sign-off applies
+to the port registers.
+
+.. list-table:: Clock tree budgets
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - ``core_clk``, run ``p03``
+     - ``apb_clk``, run ``p03``
+   * - Mean insertion delay at SS
+     - 400 ps
+     - 373.0 ps
+     - 168.9 ps
+   * - Skew over all registers, SS and FF
+     - 5% of the period (57.5 ps, 55.6 ps at 900 MHz; 500 ps for ``apb_clk``)
+     - 22.6 ps, 21.3 ps
+     - 3.3 ps, 4.2 ps
+   * - Port registers off the mean, SS and FF
+     - the same
+     - 6.1 ps, 8.0 ps
+     - 1.7 ps, 2.5 ps
+   * - SRAM clock pins off the registers' mean
+     - the same
+     - within 12.2 ps
+     - --
+
+``scripts/check_clock.py`` holds the flow's clock report to these budgets.
+
 Floorplan
 ---------
 
@@ -355,21 +403,21 @@ placement holds each lane's logic and the register file inside their columns,
 and the fences are removed before detailed placement so that clock, port and
 repair buffers can go anywhere.
 
-.. list-table:: Figures of run ``p01`` (CPC 2; recomputed at RTL freeze)
+.. list-table:: Floorplan of the frozen netlist (CPC 1, run ``p03``)
    :header-rows: 1
 
    * - Item
      - Value
    * - Cell area with scan twins, macro area
-     - 12,979.8 um2, 11,235.8 um2
+     - 11,977.8 um2, 11,235.8 um2
    * - Core, die
-     - 408.7 by 113.9 um, 413.0 by 118.3 um
+     - 400.356 by 111.510 um, 404.676 by 115.830 um
    * - Rows above the macro columns
-     - 28.9 um
+     - 27.5 um
    * - Lane width
-     - 56.5 um (two 16.72 um columns and a 23.1 um channel)
+     - 55.5 um (two 16.72 um columns and a 22.1 um channel)
    * - Center width
-     - 177.9 um
+     - 173.2 um
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -476,3 +524,41 @@ has 655 ps and a south one 540 ps at 870 MHz for its pin wire and one gate.
 The 900 MHz step removes 38 ps from every path, so the 870 MHz flow repairs
 setup with a 20 ps margin, and SLVT is held to 20% of cells there, leaving
 the ECO room under the 25% limit.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``93ba829``, the last change to ``rtl/``. Over
+every bench run its coverage is 99.8% of lines (1,272 of 1,274) and 99.8% of
+branches, against a target of 90% for each (whole sign-off run ``s02``), and
+coverage runs in CI from the freeze on. Later RTL changes need a reason from
+a report, a review or a failing test.
+
+The frozen netlist, with every flop counted as its scan twin, has
+11,977.8 um2 of cells. With the macros' 11,235.8 um2 at a starting
+utilization of 52% the core needs 44,641.5 um2. The floorplan script rounds
+the core height to whole rows and the width to whole sites, and insets the
+core by 2.16 um on every side, which gives the following outline.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Box
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Aspect
+   * - Die
+     - 404.676
+     - 115.830
+     - 46,873.6
+     - 3.494
+   * - Core
+     - 400.356
+     - 111.510
+     - 44,643.7
+     - 3.590
+
+The starting utilization is 52.00% and the die's aspect is within 0.2% of
+3.5.
+

@@ -3,7 +3,11 @@ Runs
 
 One row per flow run that decided something. Slack figures are at SS with
 5% OCV and the SDC's uncertainty; placed figures use ideal clocks. Area is the
-standard-cell area without macros, taps or fill.
+standard-cell area without macros, taps or fill. Excerpts of each stage's
+reports from the last flow run (``p03`` up to ``12_final``, ``p04`` for
+``13_eco``) are in ``reports/flow``, written by ``make run-reports RUN=flow``,
+and the sign-off command's output for each sign-off run in
+``reports/signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -28,3 +32,78 @@ standard-cell area without macros, taps or fill.
      - --
      - 81,422
      - 11,441.6
+   * - ``p02``
+     - timing fixes, CPC 1 (``93ba829``)
+     - detailed placement
+     - -32.9
+     - -0.1
+     - +11.7
+     - --
+     - --
+     - 84,296
+     - --
+   * - ``p03``
+     - frozen (``93ba829``)
+     - GDS, 870 MHz
+     - +38.4
+     - 0
+     - +15.3
+     - 2 edges at global route
+     - 0
+     - 86,228
+     - 13,163.2
+   * - ``p04``
+     - frozen (``93ba829``)
+     - ECO, 900 MHz
+     - +12.8
+     - 0
+     - +17.4
+     - --
+     - 0
+     - 87,502
+     - 13,256.9
+
+Sign-off runs
+-------------
+
+Each is a whole run of the sign-off command on a routed GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Failed checks
+     - Setup (ps)
+     - Hold (ps)
+   * - ``s01``
+     - ``p03``, 870 MHz
+     - FAIL, 26 passed
+     - structure, crossings, record
+     - +49.2
+     - +15.3
+   * - ``s02``
+     - ``p03``, 870 MHz
+     - FAIL, 28 passed
+     - record (stale pending row)
+     - +49.2
+     - +15.3
+   * - ``s03``
+     - ``p04``, 900 MHz
+     - FAIL, 27 passed
+     - power, ir (workload period)
+     - +25.4
+     - +17.1
+   * - ``s04``
+     - ``p03``, 870 MHz
+     - PASS, 29 passed
+     - --
+     - +49.2
+     - +15.3
+   * - ``s05``
+     - ``p04``, 900 MHz
+     - PASS, 29 passed
+     - --
+     - +25.4
+     - +17.1
