@@ -16,7 +16,7 @@ PYTHON_EXE ?= python3
 include scripts/checks.mk
 
 .PHONY: synth synth-cpc2 floorplan pdn scan-swap global-place scan-stitch detail-place place \
-	cts global-route detail-route route fill final gds eco views signoff \
+	cts global-route detail-route route fill final gds eco views views-900 signoff \
 	ci ci-flow flow-check flow-check-bad floorplan-check floorplan-check-bad ir-report layout-picture \
 	routed-picture clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -49,6 +49,7 @@ gds: $(FLOW)/12_final/$(DESIGN).gds
 final: $(FLOW)/12_final/$(DESIGN).odb gds
 eco: $(FLOW)/13_eco/$(DESIGN).odb $(FLOW)/13_eco/$(DESIGN).gds
 views: $(FLOW)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(FLOW)/views/$(DESIGN)_$(corner).lib)
+views-900: $(FLOW)/views_900/$(DESIGN).lef $(foreach corner,slow typical fast,$(FLOW)/views_900/$(DESIGN)_$(corner).lib)
 ci-flow: flow-check
 
 # a stage runs again only when the content of its inputs changes: each stage's input digest
@@ -125,9 +126,17 @@ $(FLOW)/%/$(DESIGN).gds: $(FLOW)/%/$(DESIGN).odb scripts/merge_gds.py
 # hand-off views, each corner's timing view in a session of its own; the abstract comes with the slow one
 $(FLOW)/views/$(DESIGN)_%.lib: $(FLOW)/12_final/$(DESIGN).odb flow/views.tcl $(FUNC_SDC)
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(call layout,$(@D)/$*.log,flow/views.tcl)
+	VIEW_CORNER=$* VIEW_STAGE=12_final VIEW_DIR=views $(call layout,$(@D)/$*.log,flow/views.tcl)
 
 $(FLOW)/views/$(DESIGN).lef: $(FLOW)/views/$(DESIGN)_slow.lib ;
+
+# the same for the 900 MHz revision, from the ECO layout at its period
+$(FLOW)/views_900/$(DESIGN)_%.lib: $(FLOW)/13_eco/$(DESIGN).odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_STAGE=13_eco VIEW_DIR=views_900 CORE_PERIOD_PS=1111.1 \
+	    $(call layout,$(@D)/$*.log,flow/views.tcl)
+
+$(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 
 # both revisions, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each

@@ -34,9 +34,12 @@ Hand-off views
      - ``constraints/``
      - One file per mode (``func``, ``shift``), in ps and fF
 
-The 870 MHz revision is the database that ``make signoff`` builds; the 900 MHz
-revision is the same database after the ECO rounds in ``eco/``. Both have the
-same outline, pins and macro placement.
+The targets above give the 870 MHz revision (``build/flow/12_final`` and
+``build/flow/views``). The 900 MHz revision is the same layout after one ECO
+round (``make eco``, ``build/flow/13_eco``), and ``make views-900`` writes its
+abstract and timing views to ``build/flow/views_900`` at its own period. Both
+revisions have the same outline, pins and macro placement, and the sign-off
+command's frozen check compares them.
 
 Pin orders
 ----------

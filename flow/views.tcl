@@ -1,7 +1,8 @@
 source flow/settings.tcl
-set stage_dir $flow_dir/views
+set view_stage $env(VIEW_STAGE)
+set stage_dir $flow_dir/$env(VIEW_DIR)
 file mkdir $stage_dir
-read_db $flow_dir/12_final/$design.odb
+read_db $flow_dir/$view_stage/$design.odb
 
 # one corner a session, since a view written with several corners loaded takes the slow
 # clock-to-output at the fast corner too, which would hide hold misses at the cluster level
@@ -29,7 +30,7 @@ close $source
 close $copy
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $flow_dir/12_final/$design.spef
+read_spef $flow_dir/$view_stage/$design.spef
 
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
