@@ -107,3 +107,9 @@ Each is a whole run of the sign-off command on a routed GDS.
      - --
      - +25.4
      - +17.1
+   * - ``s06``
+     - ``make signoff``, both revisions, clean checkout
+     - PASS, PASS
+     - --
+     - +49.2, +25.4
+     - +15.3, +17.1

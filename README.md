@@ -17,8 +17,9 @@ between lanes 1 and 2.
 **Status: both revisions pass sign-off.** The whole sign-off run gives
 SIGNOFF PASS for the 870 MHz layout (run `s04`, `build/flow/12_final`) and for
 the 900 MHz ECO layout (run `s05`, `build/flow/13_eco`), and the own checks
-pass on both. Both layouts were built from an empty build folder. What the
-sign-off runs estimated or left out is listed in `runs/s02_signoff_870.rst`.
+pass on both. `make signoff` in a fresh clone with an empty build folder
+rebuilt both layouts and gave the same verdicts and figures (run `s06`). What
+the sign-off runs estimated or left out is listed in `runs/s02_signoff_870.rst`.
 
 The RTL is frozen at commit `93ba829` (coverage 99.8% of lines and of
 branches). The outline that the frozen netlist gives at 52% starting
