@@ -113,3 +113,9 @@ Each is a whole run of the sign-off command on a routed GDS.
      - --
      - +49.2, +25.4
      - +15.3, +17.1
+   * - ``s07``
+     - ``p03`` and ``p04``, ``--release``
+     - PASS, PASS
+     - --
+     - +49.2, +25.4
+     - +15.3, +17.1

@@ -20,3 +20,13 @@ left out are the same. The own checks (``make own-checks STAGE=12_final``)
 passed on the same layout: 16 of 16 chains shift, 8 of 8 control outputs are
 known after reset, SLVT is 2.4% of cells, the floorplan and scan targets
 hold, and the clock trees are within their budgets.
+
+Further DRC draws
+-----------------
+
+The DRC check runs the deck on 99 of the die's 492 windows. Three more draws
+on the same GDS (``signoff run signoff/dab_engine.toml --only drc --seed N``
+for N = 2, 3 and 4) each passed on 99 windows, with 35,674, 35,850 and
+38,177 markers in the rules that stock blocks also break. The window files
+do not show their place on the die, so how far the four draws overlap was not
+determined, and the whole die has not been checked.
