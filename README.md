@@ -56,6 +56,7 @@ make eco          # the 900 MHz revision: timing repair on the routed layout
 make own-checks STAGE=12_final    # scan shift, reset, SLVT share, floorplan, clock trees
 make own-checks-bad               # each own check on its bad input, which it must fail
 make views        # LEF abstract and one Liberty view per corner
+make views-900    # the same for the 900 MHz revision
 ```
 
 `make ci` is the test command. It runs the sign-off command's lock, design,
