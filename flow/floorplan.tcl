@@ -86,17 +86,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline: a die of the given aspect whose core holds cells and macros at the start utilization
+# outline
 foreach lib [$db getLibs] { if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set linear [expr {2 * $core_margin * ($die_aspect - 1)}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_target)) / (2 * $die_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} { error "core side $length um is not a whole number of $step um steps" }
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -216,7 +214,7 @@ write_def $stage_dir/$design.def
 set report [open $stage_dir/floorplan.rpt w]
 puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
     $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
-puts $report [format "cells %.1f um2 (scan twins), macros %.1f um2, utilization %.2f%%, row density %.3f" \
+puts $report [format "cells %.1f um2 (scan twins), macros %.1f um2, start utilization %.2f%%, row density %.3f" \
     $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $density]
 puts $report [format "north and south pin pitch %.3f um" $pitch]
 puts $report [format "west %.3f um (register file %.1f um2), center %.3f um, lane %.3f um, channel %.3f um (lane logic %.1f um2)" \

@@ -33,8 +33,10 @@ set dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
 # floorplan
 set value_master fakeram_256x64
 set gradient_master fakeram_256x128
-set start_utilization 0.52
-set die_aspect 3.5
+
+# outline fixed at rtl freeze
+set die_width 404.676
+set die_height 115.830
 set core_margin 2.16
 set macro_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_R

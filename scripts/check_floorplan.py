@@ -112,10 +112,9 @@ def read_def(path):
 
 
 def check_settings(settings):
-    if float(settings.get("start_utilization", 0)) != UTILIZATION:
-        fail(f"flow start utilization {settings.get('start_utilization')}, target {UTILIZATION}")
-    if float(settings.get("die_aspect", 0)) != ASPECT:
-        fail(f"flow die aspect {settings.get('die_aspect')}, target {ASPECT}")
+    width, height = float(settings.get("die_width", 0)), float(settings.get("die_height", 1))
+    if abs(width / height - ASPECT) > 0.01 * ASPECT:
+        fail(f"flow die {width} x {height} um has aspect {width / height:.3f}, target {ASPECT}")
     if int(settings.get("scan_chains", 0)) != CHAINS:
         fail(f"flow scan chains {settings.get('scan_chains')}, target {CHAINS}")
     if float(settings.get("macro_halo", 0)) <= 0:
@@ -160,8 +159,10 @@ def check_start(design, sizes, row_height):
     return utilization
 
 
-def check_outline(design):
+def check_outline(design, settings):
     lx, ly, ux, uy = design["die"]
+    if abs(ux - lx - float(settings.get("die_width", 0))) > 1e-3 or abs(uy - ly - float(settings.get("die_height", 0))) > 1e-3:
+        fail(f"die {ux - lx:.3f} x {uy - ly:.3f} um is not the outline of the flow settings")
     aspect = (ux - lx) / (uy - ly)
     if abs(aspect - ASPECT) > 0.01 * ASPECT:
         fail(f"die aspect {aspect:.3f}, target {ASPECT}")
@@ -361,7 +362,7 @@ def main():
 
     check_settings(settings)
     utilization = check_start(start, sizes, row_height)
-    aspect = check_outline(placed)
+    aspect = check_outline(placed, settings)
     order = check_macros(placed, macros_of(placed, sizes), halo, row_height)
     check_pins(placed, order)
     lengths = check_chains(placed, directions)

@@ -74,3 +74,10 @@ load_ff = 6.0
 [[goal]]
 figure = "bench_sample_rate_pct"
 min = 97.0
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist and macros, aspect 3.5
+# (die 404.676 x 115.830 um, core inset 2.16 um)
+[[goal]]
+figure = "die_area_um2"
+min = 46850.0
+max = 46900.0
