@@ -17,8 +17,8 @@ equivalence_differs = tools/equiv.sh $(1) $(2) $(3) $(4) $(5); test $$? -eq 1
 simulation = poppy sim --threads 4 --seed 1 --top $(2) $(addprefix -G ,$(3)) $(4) $(5) > $(1) 2>&1
 
 # a netlist from unknown flop states, its cell models read as libraries and their timing off:
-# LOG, TOP, SOURCES, CELL_MODELS, PLUSARGS
-netlist_simulation = poppy sim --threads 4 --seed 1 -nospecify --top $(2) $(3) $(addprefix -v ,$(4)) $(5) > $(1) 2>&1
+# LOG, TOPS, SOURCES, CELL_MODELS, PLUSARGS
+netlist_simulation = poppy sim --threads 4 --seed 1 -nospecify $(addprefix --top ,$(2)) $(3) $(addprefix -v ,$(4)) $(5) > $(1) 2>&1
 
 # the rtl with every unit kept whole, for the size report only: OUT_DIR, CHANNELS_PER_CYCLE, SDC, SOURCES
 unit_synthesis = gatesyn tools/synth_units.tcl $(1) $(2) $(3) $(4) > $(1)/log 2>&1 || { grep -E "ERROR" $(1)/log; exit 1; }
