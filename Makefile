@@ -18,7 +18,7 @@ include scripts/checks.mk
 .PHONY: synth synth-cpc2 floorplan pdn scan-swap global-place scan-stitch detail-place place \
 	cts global-route detail-route route fill final gds eco views views-900 signoff \
 	ci ci-flow flow-check flow-check-bad floorplan-check floorplan-check-bad ir-report layout-picture \
-	routed-picture clean-flow FORCE
+	routed-picture design-picture size-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # the steps of continuous integration in order, each with its time
@@ -74,7 +74,8 @@ $(FLOW)/9_global_route/inputs.sha256: flow/global_route.tcl $(TIMING) $(FLOW)/8_
 $(FLOW)/10_detail_route/inputs.sha256: flow/detail_route.tcl $(TIMING) $(FLOW)/9_global_route/$(DESIGN).odb
 $(FLOW)/11_fill/inputs.sha256: flow/fill.tcl flow/settings.tcl $(FLOW)/10_detail_route/$(DESIGN).odb
 $(FLOW)/12_final/inputs.sha256: flow/final.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/11_fill/$(DESIGN).odb
-$(FLOW)/13_eco/inputs.sha256: flow/eco.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/12_final/$(DESIGN).odb
+$(FLOW)/13_eco/inputs.sha256: flow/eco.tcl tools/eco_steps.tcl flow/clock_report.tcl scripts/eco_rounds.py \
+	signoff/$(DESIGN)_900.toml $(TIMING) $(FLOW)/12_final/$(DESIGN).odb
 
 $(FLOW)/1_synth/$(DESIGN).v: $(FLOW)/1_synth/inputs.sha256
 	$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(RTL))
@@ -115,8 +116,26 @@ $(FLOW)/11_fill/$(DESIGN).odb: $(FLOW)/11_fill/inputs.sha256
 $(FLOW)/12_final/$(DESIGN).odb: $(FLOW)/12_final/inputs.sha256
 	$(call layout,$(@D)/log,flow/final.tcl)
 
+# ECO rounds until the sign-off command's slack at the 900 MHz period is met; each round repairs,
+# routes, checks the router's DRC and is judged by the sign-off command's slack check alone
+ECO_ROUNDS := 3
+ECO_SIGNOFF := build/signoff/eco
+ECO_FILES := $(DESIGN).def $(DESIGN).v $(DESIGN).spef figures.rpt timing.rpt paths.rpt electrical.rpt clock.rpt drc.rpt
 $(FLOW)/13_eco/$(DESIGN).odb: $(FLOW)/13_eco/inputs.sha256
-	$(call layout,$(@D)/log,flow/eco.tcl)
+	rm -rf $(@D)/round_* $(ECO_SIGNOFF)
+	@mkdir -p $(ECO_SIGNOFF)
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    echo "eco round $$round"; \
+	    mkdir -p $(@D)/round_$$round; \
+	    ECO_ROUND=$$round $(call layout,$(@D)/round_$$round/log,flow/eco.tcl); \
+	    signoff run signoff/$(DESIGN)_900.toml -D eco_stage=13_eco/round_$$round --only slack -j 4 \
+	        --out $(ECO_SIGNOFF)/round_$$round > $(ECO_SIGNOFF)/round_$$round.log 2>&1; \
+	    python3 scripts/eco_rounds.py $(@D) $(ECO_SIGNOFF) $(@D)/rounds.rpt; status=$$?; \
+	    test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0 || { echo "FAIL: the ECO rounds end without the sign-off slack at the 900 MHz period"; exit 1; }; \
+	for file in $(ECO_FILES); do cp $(@D)/round_$$round/$$file $(@D)/ || exit 1; done; \
+	cp $(@D)/round_$$round/$(DESIGN).odb $@
 
 # the kit's cells and the platform's layer map at run time; the srams have no layout of their own
 $(FLOW)/%/$(DESIGN).gds: $(FLOW)/%/$(DESIGN).odb scripts/merge_gds.py
@@ -147,6 +166,7 @@ signoff: final eco
 	$(MAKE) --no-print-directory own-checks STAGE=12_final || failed="$$failed own-checks-870"; \
 	signoff run signoff/$(DESIGN)_900.toml || failed="$$failed sign-off-900"; \
 	$(MAKE) --no-print-directory own-checks STAGE=13_eco || failed="$$failed own-checks-900"; \
+	$(MAKE) --no-print-directory cycles-check || failed="$$failed cycles"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
 # checks on the last database of the ci flow, in both modes: constraints, macros and supplies
@@ -242,6 +262,16 @@ layout-picture: $(FLOW)/7_detail_place/$(DESIGN).odb
 routed-picture: $(FLOW)/12_final/$(DESIGN).odb
 	$(PYTHON_EXE) scripts/routed_picture.py $(FLOW)/12_final/$(DESIGN).def doc/layout_routed.png \
 	    $(PLATFORM)/KLayout/asap7.lyt $(TECH_LEF) $(LEFS)
+
+# size per unit, from the rtl synthesized with its units kept whole, beside the frozen flat netlist
+UNITS := build/units
+size-report: $(FLOW)/1_synth/$(DESIGN).v tools/synth_units.tcl scripts/unit_size.py
+	@mkdir -p $(UNITS)
+	$(call unit_synthesis,$(UNITS),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(RTL))
+	python3 scripts/unit_size.py $(UNITS)/cells.rpt $(FLOW)/1_synth/cells.rpt doc/unit_size.rst
+
+design-picture: $(FLOW)/12_final/$(DESIGN).odb
+	$(PYTHON_EXE) scripts/design_picture.py $(FLOW)/12_final/$(DESIGN).def doc/layout_design.png $(LEFS)
 
 clean-flow:
 	rm -rf $(FLOW)

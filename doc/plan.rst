@@ -337,7 +337,8 @@ Clock trees
 -----------
 
 The core clock enters at mid-height on the west edge. A trunk of fixed
-buffers on M5, at twice the width and spacing, runs along the center line to a
+buffers, whose wires have twice the width and spacing on the clock layers
+(M4 to M7), runs along the center line to a
 hub between the lane channels, where one buffer for each side drives the lane
 clock gates of that side and a third drives the center. Each lane gate sits in
 its lane's channel, so that mirrored lanes are reached alike. The tree builder
@@ -380,6 +381,40 @@ to the port registers.
      - --
 
 ``scripts/check_clock.py`` holds the flow's clock report to these budgets.
+
+Size
+----
+
+The first plan estimated about 52,000 placed cells from 8,500 um2 of cell
+area. The design is larger. Synthesis of the frozen RTL at
+``CHANNELS_PER_CYCLE`` 1 gives 72,791 cells (81,422 at 2, run ``p01``, so 1
+stays the setting), and 86,228 cells are placed in the 870 MHz layout (run
+``p03``). The corrected plan is therefore about 72,800 synthesized and about
+86,200 placed cells, with the specification's ceiling of 104,000 unchanged.
+The table comes from the frozen RTL synthesized with its units kept whole
+(``make size-report``). The flat netlist that the flow takes is 4% smaller,
+because synthesis optimizes across the units' borders.
+
+.. include:: unit_size.rst
+
+The estimate and the design differ in three places.
+
+- The floating-point units are larger than estimated. The front end and
+  the scalar unit hold 19,090 cells between them, mostly their two-stage
+  FP32 multipliers and adders with operand selection, and the four lanes'
+  dot units and scatter adders another 32,636.
+- Registers are 17,392 of the synthesized cells (24%) and 47% of the cell
+  area (5,073 um2 before the scan swap). The query store, the lane
+  pipeline stages and the drain hold their data in flops, and every flop
+  becomes a scan flop after the floorplan.
+- Layout adds 13,437 cells to the synthesized netlist. Hold repair adds
+  6,876 buffers with the flow's 15 ps margin, the clock trees 732
+  buffers and the port buffers 623. Timing and slew repair adds a net
+  5,200 cells.
+
+Neither count is padded or cut to meet the estimate. The README lists the
+placed cells against the corrected plan, with the original estimate beside
+it.
 
 Floorplan
 ---------
@@ -525,6 +560,56 @@ The 900 MHz step removes 38 ps from every path, so the 870 MHz flow repairs
 setup with a 20 ps margin, and SLVT is held to 20% of cells there, leaving
 the ECO room under the 25% limit.
 
+Timing ECO
+----------
+
+The 900 MHz revision is made by ECO rounds on the routed 870 MHz database
+(``flow/eco.tcl``, ``make eco``), whose RTL and scripts stay as they are.
+Each round reads the layout before it at 1,111.1 ps, locks every placed
+cell, repairs setup and hold on extracted wires with the margins below,
+routes the changed nets again, fills, and fails on any router DRC
+violation. The sign-off command's slack check then times the round's
+layout, and the rounds stop as soon as it passes, after three at most.
+Every round is logged in ``rounds.rpt`` of the ECO stage. A round may
+resize, change threshold and add buffers, but it rebuilds no logic, moves
+no placed cell and leaves the clock tree alone. It pads no hold endpoint
+that meets the margin. The specification allows the rounds 4% of the
+870 MHz instances in all (3,449 of 86,228), which the 900 MHz sign-off
+configuration holds as a goal.
+
+Sign-off times setup at SS and hold at FF with the uncertainties of the
+specification (35 ps and 8 ps) and 5% OCV, and the project's SDC applies
+the same, so the flow's timer starts from the same budget. What remains
+is the difference between the two timers' delay calculation and
+extraction. It was measured per endpoint on the routed 870 MHz layout at
+1,111.1 ps (run ``e01``).
+
+.. list-table:: Sign-off slack less the flow's slack, same endpoint
+   :header-rows: 1
+
+   * - Check
+     - Endpoints compared
+     - Least
+     - Median
+     - Most
+   * - Setup at SS, flow slack under 100 ps
+     - 371
+     - +3.9 ps
+     - +12.4 ps
+     - +26.5 ps
+   * - Hold at FF, flow slack under 50 ps
+     - 28,218
+     - -7.7 ps
+     - -0.7 ps
+     - +21.5 ps
+
+The ECO's hold margin is 8 ps, which covers the worst endpoint where
+sign-off is more pessimistic than the flow (write data into the value
+SRAMs). Its setup margin is 0 ps, since every near-critical endpoint has at
+least 3.9 ps more slack at sign-off than in the flow. The flow's own hold
+margin of 15 ps serves the first layout, where detailed routing and fill
+were still to come, and is not used by the ECO.
+
 RTL freeze
 ----------
 
@@ -534,11 +619,14 @@ branches, against a target of 90% for each (whole sign-off run ``s02``), and
 coverage runs in CI from the freeze on. Later RTL changes need a reason from
 a report, a review or a failing test.
 
-The frozen netlist, with every flop counted as its scan twin, has
-11,977.8 um2 of cells. With the macros' 11,235.8 um2 at a starting
-utilization of 52% the core needs 44,641.5 um2. The floorplan script rounds
-the core height to whole rows and the width to whole sites, and insets the
-core by 2.16 um on every side, which gives the following outline.
+The outline was derived once from the frozen netlist and is fixed from then
+on. With every flop counted as its scan twin the netlist has 11,977.8 um2 of
+cells, and with the macros' 11,235.8 um2 at a starting utilization of 52% the
+core needs 44,641.5 um2. A die of aspect 3.5 whose core is inset 2.16 um on
+every side then has a core height of 111.5 um, rounded to 413 rows of
+0.27 um, and a core width rounded to 7,414 sites of 0.054 um. That gives the
+following outline, which ``flow/settings.tcl`` holds as numbers
+(``die_width``, ``die_height`` and ``core_margin``).
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -560,5 +648,10 @@ core by 2.16 um on every side, which gives the following outline.
      - 3.590
 
 The starting utilization is 52.00% and the die's aspect is within 0.2% of
-3.5.
+3.5. The floorplan script places into the fixed outline and reports the
+starting utilization that the netlist gives (``floorplan.rpt`` of the
+floorplan stage). A later synthesis result therefore moves the utilization,
+not the outline, and the floorplan check in CI fails when the utilization
+leaves 52% by more than half a point. The specification's limits hold the
+die area between 46,850 and 46,900 um2.
 

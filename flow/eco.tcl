@@ -1,30 +1,63 @@
 source flow/settings.tcl
-set stage_dir $flow_dir/13_eco
-file mkdir $stage_dir
+source tools/eco_steps.tcl
 
-# the 900 MHz revision: the routed 870 MHz layout, repaired at the shorter period
+# one ECO round at the 900 MHz period: the first on the routed 870 MHz layout, each later one on
+# the round before
+set round $::env(ECO_ROUND)
+set stage_dir $flow_dir/13_eco/round_$round
+file mkdir $stage_dir
+if {$round == 1} {
+    set start_dir $flow_dir/12_final
+} else {
+    set start_dir $flow_dir/13_eco/round_[expr {$round - 1}]
+}
+
 set ::env(CORE_PERIOD_PS) 1111.1
-read_db $flow_dir/12_final/$design.odb
+read_db $start_dir/$design.odb
 source flow/timing.tcl
 set ::clock_tree_built 1
 read_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# every cell of the 870 MHz layout keeps its place; only cells the repair adds or resizes move
-remove_fillers
 set block [ord::get_db_block]
+
+# standard cells with their masters and places, fill and taps aside; the macros are fixed
+proc write_instances {path} {
+    set file [open $path w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        lassign [$inst getLocation] x y
+        puts $file "[$inst getName] [$master getName] $x $y"
+    }
+    close $file
+}
+
+# figures at the start of the round
+read_spef $start_dir/$design.spef
+set figures [open $stage_dir/figures.rpt w]
+proc put_figures {file when} {
+    puts $file [format "%s setup_wns_ss %.1f setup_tns_ss %.1f hold_wns_ss %.1f hold_wns_ff %.1f" $when \
+        [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+        [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+}
+put_figures $figures before
+write_instances $stage_dir/instances_before.txt
+
+# margins, derived in the plan under "Timing ECO"
+set eco_setup_margin 0
+set eco_hold_margin 8
+
+# placed cells stay where they are; only cells that the repair adds or resizes are legalized
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
 }
-
 set route_options {-top_routing_layer M7 -or_seed 1}
-set eco_setup_margin 10
-repair_routed $eco_setup_margin $hold_margin $route_options $platform/rcx_patterns.rules
-
+repair_routed_eco $eco_setup_margin $eco_hold_margin $route_options $platform/rcx_patterns.rules
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
@@ -39,6 +72,7 @@ check_placement
 drt::check_drc -output_file $stage_dir/drc.rpt
 set violations [regexp -all -line {^violation type} [read [set file [open $stage_dir/drc.rpt]]]]
 close $file
+if {$violations > 0} { error "round $round leaves $violations router violations" }
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
@@ -48,10 +82,13 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
     $master getName
 }]]
 write_verilog -remove_cells $physical $stage_dir/$design.v
+write_instances $stage_dir/instances_after.txt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
 read_spef $stage_dir/$design.spef
+put_figures $figures after
+close $figures
 report_stage $stage_dir
 set report [open $stage_dir/timing.rpt a]
 puts $report "router violations $violations"

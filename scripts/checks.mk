@@ -6,7 +6,7 @@ CHECKS := build/checks
 SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad slvt-share slvt-share-bad clock-check clock-check-bad \
-	own-checks own-checks-bad
+	eco-rounds-bad cycles-check cycles-check-bad own-checks own-checks-bad
 
 # cell models
 # the kit models its RVT cells alone, so the LVT and SLVT ones are renamed copies made at run time
@@ -116,6 +116,67 @@ clock-check-bad: $(CLOCK_REPORT) scripts/check_clock.py
 	! python3 scripts/check_clock.py $(CHECKS)/clock/far_ports.rpt $(CLOCK_BUDGETS) > $(CHECKS)/clock/far_ports.log
 	grep 'FAIL: core_clk slow: .* 61.0 ps' $(CHECKS)/clock/far_ports.log
 
+# the table of ECO rounds must fail on a round whose sign-off slack check failed, and on one without
+# a sign-off report
+ECO_CHECK := $(CHECKS)/eco
+eco-rounds-bad: $(FLOW)/13_eco/$(DESIGN).odb scripts/eco_rounds.py
+	rm -rf $(ECO_CHECK) && mkdir -p $(ECO_CHECK)/signoff/round_1
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["slack"]["status"] = "fail"; \
+	    json.dump(report, open(sys.argv[2], "w"), indent=1)' $(ECO_SIGNOFF)/round_1/report.json $(ECO_CHECK)/signoff/round_1/report.json
+	! cmp -s $(ECO_SIGNOFF)/round_1/report.json $(ECO_CHECK)/signoff/round_1/report.json
+	python3 scripts/eco_rounds.py $(FLOW)/13_eco $(ECO_CHECK)/signoff $(ECO_CHECK)/failed.rpt; test $$? -eq 3
+	rm $(ECO_CHECK)/signoff/round_1/report.json
+	python3 scripts/eco_rounds.py $(FLOW)/13_eco $(ECO_CHECK)/signoff $(ECO_CHECK)/missing.rpt; test $$? -eq 1
+
+# workload cycles
+# the rtl and each revision's final netlist run the workload at the revision's period, and each run
+# must pass with one cycle count; the netlists start from unknown flop states, which a probe counts
+CYCLES := $(CHECKS)/cycles
+PERIOD_12_final := 1.1494
+PERIOD_13_eco := 1.1111
+CYCLE_INPUTS := $(RTL) $(SRAM_MODELS) $(CELL_COPIES) tb/dab_tb.sv tests/reset_x_icg.sv scripts/flop_probe.py \
+	scripts/check_cycles.py
+
+# rtl run: NAME, PERIOD
+workload_rtl = $(call simulation,$(CYCLES)/$(1).log,dab_tb,,tb/dab_tb.sv tests/reset_x_icg.sv $(RTL) $(SRAM_MODELS),+test=workload +period_ns=$(2))
+
+# netlist run beside the flop probe: NAME, NETLIST, PERIOD
+workload_netlist = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.sv && \
+	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,tb/dab_tb.sv $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
+
+# a run with its exit status added to its log, and its time: NAME, COMMAND
+cycles_run = rm -f $(CYCLES)/$(1).log; start=$$(date +%s); \
+	$(2); echo "exit $$?" >> $(CYCLES)/$(1).log; \
+	echo "cycles: $(1) ran in $$(($$(date +%s) - start)) s"
+
+cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(CYCLE_INPUTS)
+	@mkdir -p $(CYCLES)
+	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
+	@$(call cycles_run,rtl_900,$(call workload_rtl,rtl_900,$(PERIOD_13_eco)))
+	@$(call cycles_run,12_final,$(call workload_netlist,12_final,$(FLOW)/12_final/$(DESIGN).v,$(PERIOD_12_final)))
+	@$(call cycles_run,13_eco,$(call workload_netlist,13_eco,$(FLOW)/13_eco/$(DESIGN).v,$(PERIOD_13_eco)))
+	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
+	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log
+
+# The check must fail on a copy of the 900 MHz netlist whose slot timer bit 0 is stuck at 0,
+# which stretches the sample slots and fails the bench, and on an rtl log whose count is raised by one.
+cycles-check-bad: $(FLOW)/13_eco/$(DESIGN).v $(CYCLE_INPUTS) tests/cases/tie_pin.py
+	@mkdir -p $(CYCLES)
+	python3 tests/cases/tie_pin.py $< $(CYCLES)/stuck_timer.v 'u_front_end.slot_timer[0]' D 0
+	@$(call cycles_run,rtl_900,$(call workload_rtl,rtl_900,$(PERIOD_13_eco)))
+	@$(call cycles_run,stuck_timer,$(call workload_netlist,stuck_timer,$(CYCLES)/stuck_timer.v,$(PERIOD_13_eco)))
+	! python3 scripts/check_cycles.py --rtl rtl_900=$(CYCLES)/rtl_900.log \
+	    --netlist stuck_timer=$(CYCLES)/stuck_timer.log > $(CYCLES)/stuck_timer.check
+	cat $(CYCLES)/stuck_timer.check
+	grep -q '^FAIL: stuck_timer: no BENCH PASS (BENCH FAIL)$$' $(CYCLES)/stuck_timer.check
+	grep -Eq '^FAIL: stuck_timer: -?[0-9]+ cycles, rtl_900 [0-9]+$$' $(CYCLES)/stuck_timer.check
+
+	awk '/^FIGURE cycles / { $$3 += 1 } 1' $(CYCLES)/rtl_900.log > $(CYCLES)/edited.log
+	! python3 scripts/check_cycles.py --rtl rtl_900=$(CYCLES)/rtl_900.log --rtl edited=$(CYCLES)/edited.log \
+	    > $(CYCLES)/edited.check
+	cat $(CYCLES)/edited.check
+	grep -Eq '^FAIL: edited: [0-9]+ cycles, rtl_900 [0-9]+$$' $(CYCLES)/edited.check
+
 # every own check on a finished layout (STAGE), each run even when another fails
 STAGE ?= 12_final
 own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
@@ -131,6 +192,7 @@ own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
 
 # each own check seen to fail on its bad input
 own-checks-bad:
-	$(MAKE) --no-print-directory scan-sim-bad reset-sim-bad slvt-share-bad floorplan-check-bad clock-check-bad flow-check-bad
+	$(MAKE) --no-print-directory scan-sim-bad reset-sim-bad slvt-share-bad floorplan-check-bad clock-check-bad flow-check-bad \
+	    eco-rounds-bad cycles-check-bad
 
 .DEFAULT_GOAL := $(checks_goal)
