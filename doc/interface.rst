@@ -339,6 +339,21 @@ RY = Y - OY satisfy 0 <= RX < WW and 0 <= RY < WH. It is held in bank
 (BASE / 4 + (RY div 2) (WW / 2) + RX div 2) mod 32. Channel c of that pixel
 is word 8 * index + c div 4, lane c mod 4 of the word.
 
+Memory activity
+---------------
+
+The value buffers are SRAM macros (``fakeram_256x64``). Their reads do not
+show at the ports, but they set the power, so a testbench counts them at the
+macro pins. A read is a rising clock edge with ``ce_in`` at 1 and ``we_in`` at
+0.
+
+A sample reads the value words of the corners that it uses and no others. A
+corner is used when it lies on the level's map and the sample returns bits
+116 and 117 at 0. Each used corner reads its eight words from the active
+buffer once, so a window reads exactly eight value words for each used
+corner, and a sample with bit 116 or 117 set reads none. Loads are writes and
+are not counted.
+
 Registers
 ---------
 

@@ -273,6 +273,7 @@ class Engine:
 
     def reset(self):
         self.counters = [0] * 8
+        self.used_corners = 0
         self.gradients = [[[zero(0)] * 4 for _ in range(256)] for _ in range(4)]
         self.active = None
         self.geometry = None
@@ -348,6 +349,7 @@ class Engine:
     def run_sample(self, sample, last):
         level = self.geometry[sample.level]
         attention, grad_x, grad_y, flags, writes = evaluate(level, sample, self.query_gradient, self.active)
+        self.used_corners += len(writes)
         for (bank, index), coefficient in writes:
             for channel in range(32):
                 word = self.gradients[bank][8 * index + channel // 4]

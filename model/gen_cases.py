@@ -181,6 +181,7 @@ class Case:
             info[36 + k] = info[4] + query_ends[k]
         for k in range(min(8, len(load_ends))):
             info[28 + k] = info[2] + load_ends[k]
+        info[44] = engine.used_corners
 
         self.loads += load_beats
         self.queries += query_beats

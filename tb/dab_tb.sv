@@ -594,6 +594,21 @@ module dab_tb;
     end
   endtask
 
+  // value bank reads, counted by the macro models: eight words for each corner in use
+  longint unsigned value_reads_base = 0;
+
+  task automatic count_value_reads();
+    value_reads_base = sram_activity::value_reads;
+  endtask
+
+  task automatic check_value_reads(int segment);
+    longint unsigned reads;
+    reads = sram_activity::value_reads - value_reads_base;
+    if (reads != 64'(8 * info(segment, 44)))
+      fail($sformatf("value banks read %0d words, expected %0d for %0d corners in use", reads, 8 * info(segment, 44),
+                     info(segment, 44)));
+  endtask
+
   task automatic expect_commits(int count);
     logic [31:0] status;
     read_status(status);
@@ -670,6 +685,7 @@ module dab_tb;
   // the first load starts a fixed number of cycles after the reset release, so the figures do not
   // depend on how the APB clock falls against the core clock
   task automatic run_stream(bit aligned = 1'b0);
+    count_value_reads();
     point_outputs(0);
     point_inputs(0, aligned ? info(0, 2) : -1);
     if (aligned) begin
@@ -687,6 +703,7 @@ module dab_tb;
     end
     wait_until_done(0, watchdog_us * 0.9);
     check_counters(0, "end of run");
+    check_value_reads(0);
     expect_commits(info(0, 0));
   endtask
 
@@ -724,6 +741,7 @@ module dab_tb;
 
   task automatic run_backpressure();
     int window;
+    count_value_reads();
     point_inputs(0);
     point_outputs(0);
     fork
@@ -765,6 +783,7 @@ module dab_tb;
     join
     wait_until_done(0, watchdog_us * 0.9);
     check_counters(0, "end of run");
+    check_value_reads(0);
     expect_commits(info(0, 0));
     if (seed == 1 && (result_bursts == 0 || drain_bursts == 0))
       fail($sformatf("long stalls gave %0d result and %0d drain back-to-back checks", result_bursts, drain_bursts));
@@ -774,6 +793,7 @@ module dab_tb;
     logic [31:0] status;
     int base;
     base = info(0, 1);
+    count_value_reads();
     point_outputs(0);
     point_inputs(0, info(0, 2) + 100);
 
@@ -825,6 +845,7 @@ module dab_tb;
     commit(base + 3);
     wait_until_done(0, watchdog_us * 0.9);
     check_counters(0, "end of run");
+    check_value_reads(0);
     expect_commits(4);
   endtask
 
@@ -980,6 +1001,7 @@ module dab_tb;
     int waits;
     int results_before;
 
+    count_value_reads();
     point_outputs(0);
     point_inputs(0, info(0, 29) + 300);
     wait_slot_free();
@@ -1042,6 +1064,7 @@ module dab_tb;
     commit(info(0, 1) + 2);
     wait_until_done(0, 200.0);
     check_counters(0, "end of run");
+    check_value_reads(0);
     expect_commits(1);
   endtask
 
@@ -1110,6 +1133,7 @@ module dab_tb;
 
     // one window, with counters read while it runs
     base = info(0, 1);
+    count_value_reads();
     point_outputs(0);
     commit(base);
     read_expect(ADDR_STATUS, 32'h1);
@@ -1124,6 +1148,7 @@ module dab_tb;
     end
     wait_until_done(0, 100.0);
     check_counters(0, "end of window");
+    check_value_reads(0);
     expect_commits(1);
 
     // RECOMMIT is sticky until written with 1

@@ -1,3 +1,11 @@
+// value bank reads, counted for the testbench
+`ifndef SRAM_ACTIVITY
+`define SRAM_ACTIVITY
+package sram_activity;
+  longint unsigned value_reads = 0;
+endpackage
+`endif
+
 module fakeram_256x128 (
   rd_out,
   addr_in,

@@ -1,3 +1,11 @@
+// value bank reads, counted for the testbench
+`ifndef SRAM_ACTIVITY
+`define SRAM_ACTIVITY
+package sram_activity;
+  longint unsigned value_reads = 0;
+endpackage
+`endif
+
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -28,6 +36,8 @@ module fakeram_256x64 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+      if (we_in === 1'b0)
+        sram_activity::value_reads++;
     end else begin
       rd_out <= {64{1'bx}};
     end
