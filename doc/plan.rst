@@ -592,23 +592,35 @@ extraction. It was measured per endpoint on the routed 870 MHz layout at
      - Least
      - Median
      - Most
+   * - Setup at SS, all
+     - 35,892
+     - -11.5 ps
+     - +2.8 ps
+     - +53.4 ps
    * - Setup at SS, flow slack under 100 ps
      - 371
      - +3.9 ps
      - +12.4 ps
      - +26.5 ps
+   * - Hold at FF, all
+     - 35,889
+     - -14.5 ps
+     - -0.7 ps
+     - +22.7 ps
    * - Hold at FF, flow slack under 50 ps
      - 28,218
      - -7.7 ps
      - -0.7 ps
      - +21.5 ps
 
-The ECO's hold margin is 8 ps, which covers the worst endpoint where
-sign-off is more pessimistic than the flow (write data into the value
-SRAMs). Its setup margin is 0 ps, since every near-critical endpoint has at
-least 3.9 ps more slack at sign-off than in the flow. The flow's own hold
-margin of 15 ps serves the first layout, where detailed routing and fill
-were still to come, and is not used by the ECO.
+Each margin covers the largest amount by which sign-off was harsher than
+the flow at any endpoint, rounded up to a whole picosecond: 12 ps for setup
+and 15 ps for hold. The near-critical endpoints show a smaller gap today
+(sign-off kinder on setup by at least 3.9 ps, harsher on hold by at most
+7.7 ps), but an endpoint that the repair touches can take the gap of any
+other, so the bound over all endpoints is used. The hold margin equals the
+flow's own, and the difference lies in the padding: the flow's hold repair
+also pads endpoints that meet the margin, and the ECO's does not.
 
 RTL freeze
 ----------

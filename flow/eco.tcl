@@ -45,8 +45,8 @@ put_figures $figures before
 write_instances $stage_dir/instances_before.txt
 
 # margins, derived in the plan under "Timing ECO"
-set eco_setup_margin 0
-set eco_hold_margin 8
+set eco_setup_margin 12
+set eco_hold_margin 15
 
 # placed cells stay where they are; only cells that the repair adds or resizes are legalized
 remove_fillers
