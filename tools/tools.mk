@@ -3,7 +3,8 @@ synthesis = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(
 	|| { grep -E "ERROR|FLOW-040" $(1)/log; exit 1; }
 
 # place and route: LOG, SCRIPT
-layout = laypnr -exit -no_splash -threads 8 -log $(1) $(2) > /dev/null \
+LAYOUT_THREADS ?= 8
+layout = laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(1) $(2) > /dev/null \
 	|| { grep -E "ERROR|Error|FAIL" $(1); exit 1; }
 
 # equivalence with the rtl in functional mode: WORK_DIR, NETLIST, STAGES, CHANNELS_PER_CYCLE, SOURCES
