@@ -6,45 +6,116 @@ cluster's attention unit to the north and its L2 slice to the south. This note
 lists what the cluster integrator must provide and what the block delivers.
 Ports, beats and registers are specified in the interface document.
 
-Hand-off views
---------------
+Revisions
+---------
+
+Two revisions are delivered, and the cluster takes the one of its speed
+bin. Both have the same outline, pins, macro placement, clock tree and
+netlist function, which the 900 MHz sign-off configuration checks against
+the 870 MHz layout (its ``[frozen]`` table).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Make target
-     - Notes
-   * - GDS
-     - ``make gds``
-     - Standard cells and macros merged; pins on their drawing and label datatypes
-   * - LEF abstract
-     - ``make views``
-     - Outline, pins, and obstructions on M1 to M7
-   * - Liberty
-     - ``make views``
-     - One timing view per corner (SS, TT, FF), each written in a session of its own
-   * - Netlist
-     - ``make final``
-     - Flat Verilog of the routed block, scan included
-   * - SPEF
-     - ``make final``
-     - Extracted parasitics of the routed block
-   * - SDC
-     - ``constraints/``
-     - One file per mode (``func``, ``shift``), in ps and fF
+   * - Revision
+     - Core clock
+     - Layout
+     - Difference
+   * - 870 MHz
+     - 1,149.4 ps
+     - ``build/flow/12_final``
+     - --
+   * - 900 MHz
+     - 1,111.1 ps
+     - ``build/flow/13_eco``
+     - 7 buffers added by one ECO round on 5 setup endpoints, 167 nets
+       rerouted (0.008% of the instances)
 
-The targets above give the 870 MHz revision (``build/flow/12_final`` and
-``build/flow/views``). The 900 MHz revision is the same layout after one ECO
-round (``make eco``, ``build/flow/13_eco``), and ``make views-900`` writes its
-abstract and timing views to ``build/flow/views_900`` at its own period. Both
-revisions have the same outline, pins and macro placement, and the sign-off
-command's frozen check compares them.
+Hand-off views
+--------------
+
+``make handoff`` gathers each revision into a folder of its own:
+``build/handoff/870`` from the routed layout (``build/flow/12_final``) and
+its views (``build/flow/views``), and ``build/handoff/900`` from the ECO
+layout (``build/flow/13_eco``) and its views (``build/flow/views_900``).
+Both folders hold the same files, and the 900 MHz folder also holds the ECO
+in ``eco/``: the round script (``eco.tcl``), its repair step
+(``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). A folder is
+rebuilt from a checkout with ``make handoff``, which builds every stage that
+it needs first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dab_engine.gds``
+     - Standard cells and macros merged; pins on their drawing and label
+       datatypes
+   * - ``dab_engine.lef``
+     - Abstract: outline, pins, and obstructions over the whole outline on
+       M1 to M8
+   * - ``dab_engine_slow.lib``, ``dab_engine_typical.lib``,
+       ``dab_engine_fast.lib``
+     - Timing views at SS, TT and FF, each written in a session of its own
+       from the functional SDC without its driving cells
+   * - ``dab_engine.v``
+     - Flat netlist without physical cells (fill, decap and taps), for
+       timing and simulation
+   * - ``dab_engine_physical.v``
+     - Flat netlist of every placed cell, physical cells included, with
+       supply connections
+   * - ``dab_engine.spef``
+     - Parasitics of the routed block, for every corner
+   * - ``dab_engine_func.sdc``, ``dab_engine_shift.sdc``
+     - Stand-alone constraints of each mode, in ps and fF
+   * - ``pin_order.csv``
+     - Pin order of the revision (see below)
+   * - ``manifest.sha256``
+     - SHA-256 sum of every other file, the commit the folder was built
+       from, and whether the checkout had uncommitted changes
+
+The manifest reads with ``sha256sum -c manifest.sha256`` from inside the
+folder. ``make views``, ``make views-900``, ``make gds`` and ``make eco``
+still give the single views in the flow's own folders.
+
+Sign-off times each mode at three corners (slow with maximum RC, typical,
+and fast with minimum RC), but the ASAP7 kit has a single set of extraction
+rules, so every corner takes the same parasitics. The one SPEF that the flow
+extracts with the platform's rules therefore stands for all three corners,
+and no SPEF of its own is written for any corner.
+
+The project's constraints take the port budgets from the mean clock arrival
+at the block's registers, through a Tcl file of the sign-off command
+(``/opt/signoff/sdc.tcl``) that the integrator does not have. The hand-off
+SDC of a mode is the same set of constraints as the timer reads it on the
+routed block after the tree: the revision's period (1149.4 ps or 1111.1 ps),
+clocks propagated, and every port delay a number with a named reference
+register (``-reference_pin``). That register is the one the project's SDC
+takes at the slow corner. In a timer run of one corner the project's SDC
+takes the register nearest that corner's own mean, so at the typical and
+fast corners the slack of port paths can differ from the project's by a few
+picoseconds. ``make handoff`` delivers an SDC only when it reads without a
+warning and gives the project SDC's worst setup and hold slack over the
+three corners, and at the slow corner the same slack at every port (run
+record ``h01``).
+
+``make handoff-check`` reads every folder back: the manifest, the abstract
+into the layout tool, each timing view into the timer, and the GDS into
+KLayout, and it compares the abstract's outline and pin shapes with the
+layout's DEF. ``make handoff-check-bad`` shows each of these, and the SDC
+comparison, failing on a broken copy.
 
 Pin orders
 ----------
 
-The floorplan script places every pin; its lists are the pin orders.
+The floorplan script places every pin; its lists are the pin orders. The
+floorplan's pin report gives each revision's pin order file,
+``doc/pin_order_870.csv`` and ``doc/pin_order_900.csv``, with each pin's
+edge, position along the edge, direction, layer and center in um.
+``make pin-order`` writes them again and checks every pin against the
+revision's DEF, and ``make handoff`` refuses a file that the report no
+longer gives.
 
 .. list-table::
    :header-rows: 1
@@ -81,15 +152,60 @@ L2 slice can run straight wires across the abutment.
 What the cluster provides
 -------------------------
 
-- ``core_clk`` at up to 870 MHz (900 MHz for the second revision) and
-  ``apb_clk`` at up to 100 MHz, asynchronous to each other.
-- Supply on the M8 straps, which are the block's power pins.
+- ``core_clk`` at up to 870 MHz, or 900 MHz for the second revision, and
+  ``apb_clk`` at up to 100 MHz, asynchronous to each other. The block's
+  own trees give a mean insertion delay of 375 ps on ``core_clk`` and
+  173 ps on ``apb_clk`` at SS, which the cluster's clock tree balances
+  against its own registers.
+- Supply on the M8 straps, which are the block's power pins (VDD and VSS,
+  0.7 V).
 - Port timing within the specification's budgets: north ports 40% of the
-  core period, south ports 50%, APB 50% of its period, measured from the mean
-  clock arrival at the block's port registers. Every input is driven by the
-  equivalent of ``BUFx2_ASAP7_75t_R`` and every output sees at most 6 fF.
-- Neighbours that obey valid/ready, and that restart their transfers after a
-  core reset, as the interface document requires.
+  core period, south ports 50%, APB 50% of its period, each measured from
+  the mean clock arrival at the block's port registers. The hand-off SDC
+  of each revision gives these delays as numbers against a named
+  reference register. Every input is driven by the equivalent of
+  ``BUFx2_ASAP7_75t_R``, and every output sees at most 6 fF.
+- Reset in the order below, and neighbours that obey valid/ready and
+  restart their transfers after a core reset, as the interface document
+  requires.
+- ``scan_en`` and ``test_mode`` held at 0 in functional mode. In scan
+  shift both are 1, both clocks run at up to 100 MHz, and the 16 chains
+  run from ``scan_in`` to ``scan_out`` (chain 0 on ``apb_clk``).
+
+Power and drop
+--------------
+
+Power is the sign-off command's figure for the final netlist with its
+parasitics, on the sustained workload at each revision's period (TT,
+0.7 V). The SRAMs have a typical timing and power view only, so every
+figure that includes them is an estimate. The static drop is the
+command's figure at that power, fed from the M8 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 870 MHz (run ``s09``)
+     - 900 MHz (run ``s08``)
+   * - Power per engine (estimate)
+     - 112.0 mW
+     - 114.0 mW
+   * - of which SRAMs (estimate)
+     - 77.0 mW
+     - 77.9 mW
+   * - Power of 48 engines (estimate)
+     - 5.38 W
+     - 5.47 W
+   * - Static drop in the block
+     - 1.28% (8.9 mV)
+     - 1.32% (9.2 mV)
+   * - Left to the cluster grid of the 2% limit
+     - 0.72% (5.1 mV)
+     - 0.68% (4.8 mV)
+
+The drops of the block and of the cluster grid above it add, so the
+cluster's grid must deliver the engine's current to the M8 straps with no
+more than the share in the last row.
 
 Reset and bring-up
 ------------------

@@ -1,0 +1,186 @@
+# hand-off folders of both revisions, built under build/handoff
+# an included rule must not become the default goal
+handoff_goal := $(.DEFAULT_GOAL)
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+REVISIONS := 870 900
+STAGE_870 := 12_final
+STAGE_900 := 13_eco
+VIEWS_870 := views
+VIEWS_900 := views_900
+PERIOD_870 := 1149.4
+PERIOD_900 := 1111.1
+CORNERS := slow typical fast
+PIN_REPORT := $(FLOW)/2_floorplan/pins.rpt
+ECO_SCRIPTS := $(notdir $(wildcard flow/eco*.tcl))
+TIMER := sta -no_splash -exit
+
+# the project's SDC takes its reference register afresh in each timer run, nearest the mean of that
+# corner; the hand-off SDC names the one taken at the setup corner
+SDC_CORNER := slow
+
+.PHONY: handoff handoff-check handoff-check-bad pin-order $(addprefix handoff-check-,$(REVISIONS))
+
+handoff: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/manifest.sha256)
+
+# contents of a folder: REVISION
+handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib) \
+	$(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc pin_order.csv \
+	$(if $(filter 900,$(1)),$(addprefix eco/,$(ECO_SCRIPTS) eco_steps.tcl rounds.rpt))
+
+# files written with each finished stage's database
+define stage_outputs
+$(FLOW)/$(1)/$(DESIGN).v $(FLOW)/$(1)/$(DESIGN).spef $(FLOW)/$(1)/$(DESIGN).def: $(FLOW)/$(1)/$(DESIGN).odb ;
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call stage_outputs,$(STAGE_$(revision)))))
+$(PIN_REPORT): $(FLOW)/2_floorplan/$(DESIGN).odb ;
+
+# pin orders, committed under doc/ and checked against each revision's layout
+pin-order: $(PIN_REPORT) $(foreach revision,$(REVISIONS),$(FLOW)/$(STAGE_$(revision))/$(DESIGN).def)
+	$(foreach revision,$(REVISIONS),python3 scripts/pin_order.py $(PIN_REPORT) $(revision) \
+	    $(FLOW)/$(STAGE_$(revision))/$(DESIGN).def doc/pin_order_$(revision).csv &&) true
+
+# timing of a stage under an SDC, one corner a run: REVISION, SDC, CORNER, FIGURES (no suffix)
+handoff_timing = TIMING_NETLIST=$(FLOW)/$(STAGE_$(1))/$(DESIGN).v TIMING_SPEF=$(FLOW)/$(STAGE_$(1))/$(DESIGN).spef \
+	TIMING_SDC=$(2) TIMING_CORNER=$(3) TIMING_FIGURES=$(4).fig CORE_PERIOD_PS=$(PERIOD_$(1)) \
+	$(TIMER) scripts/sdc_timing.tcl > $(4).log 2>&1 || { grep -E "Error" $(4).log; exit 1; }
+timing_inputs = $(FLOW)/$(STAGE_$(1))/$(DESIGN).v $(FLOW)/$(STAGE_$(1))/$(DESIGN).spef scripts/sdc_timing.tcl \
+	/opt/signoff/sdc.tcl
+
+# commit and state of the checkout, rewritten only when they change
+$(HANDOFF_WORK)/checkout.txt: FORCE
+	@mkdir -p $(@D)
+	@{ git rev-parse HEAD; git status --porcelain; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define handoff_revision
+$(HANDOFF)/$(1)/manifest.sha256: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/handoff_manifest.py \
+	    $(HANDOFF_WORK)/checkout.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) \
+	    "$(DESIGN) $(1) MHz revision, core clock $(PERIOD_$(1)) ps, from $(FLOW)/$(STAGE_$(1)) and $(FLOW)/$(VIEWS_$(1))" \
+	    $(call handoff_files,$(1))
+
+$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .spef): $(HANDOFF)/$(1)/%: $(FLOW)/$(STAGE_$(1))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.lef $(foreach corner,$(CORNERS),_$(corner).lib)): $(HANDOFF)/$(1)/%: $(FLOW)/$(VIEWS_$(1))/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(DESIGN)_physical.v: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb flow/handoff_netlist.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	HANDOFF_DB=$$< HANDOFF_NETLIST=$$@ $$(call layout,$(HANDOFF_WORK)/$(1)/netlist.log,flow/handoff_netlist.tcl)
+
+# the committed pin order is delivered only while the generator still gives it
+$(HANDOFF)/$(1)/pin_order.csv: doc/pin_order_$(1).csv $(PIN_REPORT) $(FLOW)/$(STAGE_$(1))/$(DESIGN).def \
+	    scripts/pin_order.py scripts/pin_shapes.py
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	python3 scripts/pin_order.py $(PIN_REPORT) $(1) $(FLOW)/$(STAGE_$(1))/$(DESIGN).def $(HANDOFF_WORK)/$(1)/pin_order.csv
+	cmp -s $(HANDOFF_WORK)/$(1)/pin_order.csv $$< || { echo "FAIL: $$< is not what the pin report gives: make pin-order"; exit 1; }
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/eco/%.tcl: flow/%.tcl
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/eco/eco_steps.tcl: tools/eco_steps.tcl
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/eco/rounds.rpt: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb
+	@mkdir -p $$(@D)
+	cp $(FLOW)/$(STAGE_$(1))/rounds.rpt $$@
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+# stand-alone SDC of a mode: written by the timer from the project's SDC at the setup corner, and
+# delivered once it gives the project SDC's slack; REVISION, MODE
+define handoff_mode
+$(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc: $(call timing_inputs,$(1)) constraints/$(DESIGN)_$(2).sdc
+	@mkdir -p $$(@D)
+	TIMING_WRITE_SDC=$$@ \
+	TIMING_TITLE="$(DESIGN), $(2) mode, $(1) MHz revision: constraints/$(DESIGN)_$(2).sdc as the timer reads it on $(FLOW)/$(STAGE_$(1)) at $(SDC_CORNER), in ps and fF" \
+	    $$(call handoff_timing,$(1),constraints/$(DESIGN)_$(2).sdc,$(SDC_CORNER),$$(@D)/project_$(SDC_CORNER))
+
+$(HANDOFF_WORK)/$(1)/$(2)/project_$(SDC_CORNER).fig: $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc ;
+
+$(HANDOFF_WORK)/$(1)/$(2)/project_%.fig: $(call timing_inputs,$(1)) constraints/$(DESIGN)_$(2).sdc
+	@mkdir -p $$(@D)
+	$$(call handoff_timing,$(1),constraints/$(DESIGN)_$(2).sdc,$$*,$$(basename $$@))
+
+$(HANDOFF_WORK)/$(1)/$(2)/handoff_%.fig: $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc $(call timing_inputs,$(1))
+	$$(call handoff_timing,$(1),$$<,$$*,$$(basename $$@))
+
+$(HANDOFF_WORK)/$(1)/$(2)/compare.txt: scripts/compare_timing.py \
+	    $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(1)/$(2)/project_$(corner).fig $(HANDOFF_WORK)/$(1)/$(2)/handoff_$(corner).fig)
+	python3 scripts/compare_timing.py $$(@D) $(SDC_CORNER) $(CORNERS) > $$@.new; status=$$$$?; cat $$@.new; test $$$$status -eq 0
+	mv $$@.new $$@
+
+$(HANDOFF)/$(1)/$(DESIGN)_$(2).sdc: $(HANDOFF_WORK)/$(1)/$(2)/compare.txt
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc $$@
+endef
+$(foreach revision,$(REVISIONS),$(foreach mode,func shift,$(eval $(call handoff_mode,$(revision),$(mode)))))
+
+# read-backs, each failing on an error or a warning
+# the abstract into the layout tool: LEF, PINS, LOG
+read_abstract = ABSTRACT_LEF=$(1) ABSTRACT_PINS=$(2) $(call layout,$(3),flow/read_abstract.tcl); \
+	grep -E "^abstract|WARNING|ERROR" $(3) | head -5; ! grep -qE "WARNING|ERROR" $(3)
+
+# the timing views into the timer: LIBERTY_FILES, PINS, LOG
+read_views = LIBERTY_FILES="$(1)" LIBERTY_PINS=$(2) $(TIMER) scripts/read_liberty.tcl > $(3) 2>&1; status=$$?; \
+	grep -E "^liberty|Warning|Error" $(3) | head -5; test $$status -eq 0 && ! grep -qE "Warning|Error" $(3)
+
+# the GDS into KLayout, against the die: GDS, DEF
+read_gds = $(PYTHON_EXE) scripts/read_gds.py $(1) $(2) $(DESIGN)
+
+define handoff_check
+handoff-check-$(1): $(HANDOFF)/$(1)/manifest.sha256 $(FLOW)/$(STAGE_$(1))/$(DESIGN).def flow/read_abstract.tcl \
+	    scripts/read_liberty.tcl scripts/read_gds.py scripts/pin_shapes.py
+	@mkdir -p $(HANDOFF_WORK)/$(1)/check
+	cd $(HANDOFF)/$(1) && sha256sum --check --quiet manifest.sha256 && echo "PASS: $(HANDOFF)/$(1) matches its manifest"
+	$$(call read_abstract,$(HANDOFF)/$(1)/$(DESIGN).lef,$$$$(grep -m1 '^PINS ' $(FLOW)/$(STAGE_$(1))/$(DESIGN).def | cut -d' ' -f2),$(HANDOFF_WORK)/$(1)/check/lef.log)
+	$$(call read_views,$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib),$$$$(grep -c '^[a-z]*,[0-9]' $(HANDOFF)/$(1)/pin_order.csv),$(HANDOFF_WORK)/$(1)/check/liberty.log)
+	$$(call read_gds,$(HANDOFF)/$(1)/$(DESIGN).gds,$(FLOW)/$(STAGE_$(1))/$(DESIGN).def)
+	python3 scripts/pin_shapes.py $(HANDOFF)/$(1)/$(DESIGN).lef $(FLOW)/$(STAGE_$(1))/$(DESIGN).def
+	@echo "PASS: every view of $(HANDOFF)/$(1) reads back"
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call handoff_check,$(revision))))
+
+handoff-check: $(addprefix handoff-check-,$(REVISIONS))
+
+# each read-back and the SDC comparison must fail on a broken copy from the 870 MHz folder: an abstract
+# on an unknown layer, an abstract with apb_clk moved by 16 nm, a cut Liberty view, a cut GDS, a
+# changed file under the manifest, and an SDC without the output delays of n_sgr_valid
+BAD := $(HANDOFF_WORK)/bad
+HANDOFF_870 := $(HANDOFF)/870
+handoff-check-bad: $(HANDOFF_870)/manifest.sha256 $(HANDOFF_WORK)/870/func/compare.txt
+	rm -rf $(BAD) && mkdir -p $(BAD)
+	sed 's/LAYER M4 ;/LAYER M42 ;/' $(HANDOFF_870)/$(DESIGN).lef > $(BAD)/unknown_layer.lef
+	! ( $(call read_abstract,$(BAD)/unknown_layer.lef,652,$(BAD)/unknown_layer.log) )
+	grep -q "undefined layer (M42)" $(BAD)/unknown_layer.log
+	sed 's/RECT  0 111.648 0.084 111.672 ;/RECT  0 111.664 0.084 111.688 ;/' $(HANDOFF_870)/$(DESIGN).lef > $(BAD)/moved_pin.lef
+	! cmp -s $(HANDOFF_870)/$(DESIGN).lef $(BAD)/moved_pin.lef
+	! python3 scripts/pin_shapes.py $(BAD)/moved_pin.lef $(FLOW)/$(STAGE_870)/$(DESIGN).def > $(BAD)/moved_pin.log
+	cat $(BAD)/moved_pin.log
+	grep -q "^FAIL: pin apb_clk" $(BAD)/moved_pin.log
+	head -c 300000 $(HANDOFF_870)/$(DESIGN)_fast.lib > $(BAD)/cut.lib
+	! ( $(call read_views,$(BAD)/cut.lib,650,$(BAD)/cut_lib.log) )
+	head -c 5000000 $(HANDOFF_870)/$(DESIGN).gds > $(BAD)/cut.gds
+	! $(call read_gds,$(BAD)/cut.gds,$(FLOW)/$(STAGE_870)/$(DESIGN).def)
+	cp $(HANDOFF_870)/manifest.sha256 $(HANDOFF_870)/pin_order.csv $(BAD)/
+	echo "west,127,spare,input,M4,0.042,1.000" >> $(BAD)/pin_order.csv
+	! ( cd $(BAD) && sha256sum --check --quiet --ignore-missing manifest.sha256 )
+	mkdir -p $(BAD)/sdc
+	cp $(HANDOFF_WORK)/870/func/project_slow.fig $(HANDOFF_WORK)/870/func/project_slow.log $(BAD)/sdc/
+	sed '/^set_output_delay .*\[get_ports {n_sgr_valid}\]$$/d' $(HANDOFF_870)/$(DESIGN)_func.sdc > $(BAD)/sdc/dropped.sdc
+	test $$(diff $(HANDOFF_870)/$(DESIGN)_func.sdc $(BAD)/sdc/dropped.sdc | grep -c '^<') -eq 2
+	$(call handoff_timing,870,$(BAD)/sdc/dropped.sdc,slow,$(BAD)/sdc/handoff_slow)
+	! python3 scripts/compare_timing.py $(BAD)/sdc slow slow > $(BAD)/sdc/compare.log
+	cat $(BAD)/sdc/compare.log
+	grep -q "^FAIL: .*n_sgr_valid" $(BAD)/sdc/compare.log
+	@echo "PASS: every read-back and the SDC comparison fail on their broken inputs"
+
+.DEFAULT_GOAL := $(handoff_goal)
