@@ -4,7 +4,7 @@ Runs
 One row per flow run that decided something. Slack figures are at SS with
 5% OCV and the SDC's uncertainty; placed figures use ideal clocks. Area is the
 standard-cell area without macros, taps or fill. Excerpts of each stage's
-reports from the last flow run (``p03`` up to ``12_final``, ``p04`` for
+reports from the last flow run (``p05`` up to ``12_final``, ``e02`` for
 ``13_eco``) are in ``reports/flow``, written by ``make run-reports RUN=flow``,
 and the sign-off command's output for each sign-off run in
 ``reports/signoff``.
@@ -62,11 +62,34 @@ and the sign-off command's output for each sign-off run in
      - 0
      - 87,502
      - 13,256.9
+   * - ``p05``
+     - frozen (``93ba829``)
+     - GDS, 870 MHz, outline fixed in the settings
+     - +38.4
+     - 0
+     - +15.3
+     - 2 edges at global route
+     - 0
+     - 86,228
+     - 13,163.2
+   * - ``e02``
+     - frozen (``93ba829``)
+     - ECO rounds, 900 MHz (1 round)
+     - +12.8
+     - 0
+     - +15.3
+     - --
+     - 0
+     - 86,235
+     - 13,163.8
 
 Sign-off runs
 -------------
 
-Each is a whole run of the sign-off command on a routed GDS.
+Each is a whole run of the sign-off command on a routed GDS. Partial runs
+that decided something (``e01``, ``e02``, ``m01``) are in their own
+records, and so are the runs of the project's own checks (``g01``,
+``h01``).
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +142,15 @@ Each is a whole run of the sign-off command on a routed GDS.
      - --
      - +49.2, +25.4
      - +15.3, +17.1
+   * - ``s08``
+     - ``e02``, 900 MHz, ``--record``
+     - PASS, 29 passed
+     - --
+     - +25.4
+     - +15.3
+   * - ``s09``
+     - ``p05``, 870 MHz
+     - PASS, 29 passed
+     - --
+     - +49.2
+     - +15.3

@@ -22,16 +22,17 @@ dab_engine-900,bench_drain_cycles_max,1023
 dab_engine-900,bench_sample_rate_pct,99.67
 dab_engine-900,bench_single_drain_cycles_max,1023
 dab_engine-900,bench_single_sample_rate_pct,99.65
-dab_engine-900,cell_area_um2,13256.9
+dab_engine-900,cell_area_um2,13163.8
 dab_engine-900,core_area_um2,44643.7
 dab_engine-900,die_area_um2,46873.6
+dab_engine-900,eco_share_pct,0.00811801
 dab_engine-900,excepted_endpoints,1444
 dab_engine-900,exceptions,12
-dab_engine-900,hold_slack_ns,0.017067
+dab_engine-900,hold_slack_ns,0.015279
 dab_engine-900,max_delays_ns,11.1111
 dab_engine-900,period_ns,1.1111
-dab_engine-900,power_mw,114.091
+dab_engine-900,power_mw,114.001
 dab_engine-900,setup_slack_ns,0.025401
 dab_engine-900,synth_cells,72791
 dab_engine-900,timed_endpoints,72412
-dab_engine-900,wire_length_um,640501
+dab_engine-900,wire_length_um,639019

@@ -8,43 +8,59 @@ loads value windows from the south and drains FP32 gradient windows back
 south. It is one flat ASAP7 block with 12 SRAM macros, signed off at 870 MHz
 first and carried to 900 MHz by timing ECO rounds on the frozen layout.
 
-![routed layout](doc/layout_routed.png)
+![routed layout by unit](doc/layout_design.png)
 
-The routed 870 MHz layout (run `p03`): the register file at the west end,
-the four lanes with their SRAM columns along the south edge, and the center
-between lanes 1 and 2.
+The routed 870 MHz layout (run `p05`, `make design-picture`), with cells
+coloured by unit: the register file at the west end, the four lanes with
+their SRAM columns along the south edge (black bars mark the macros' pin
+sides, facing each lane's channel), the center between lanes 1 and 2, the
+pin groups, and the core clock trunk with the two tree levels below it.
 
 **Status: both revisions pass sign-off.** The whole sign-off run gives
-SIGNOFF PASS for the 870 MHz layout (run `s04`, `build/flow/12_final`) and for
-the 900 MHz ECO layout (run `s05`, `build/flow/13_eco`), and the own checks
-pass on both. `make signoff` in a fresh clone with an empty build folder
-rebuilt both layouts and gave the same verdicts and figures (run `s06`). What
-the sign-off runs estimated or left out is listed in `runs/s02_signoff_870.rst`.
+SIGNOFF PASS for the 870 MHz layout (run `s09`, `build/flow/12_final`) and
+for the 900 MHz ECO layout (run `s08`, `build/flow/13_eco`), and the own
+checks pass on both. What the sign-off runs estimated or left out is listed
+in `runs/s02_signoff_870.rst` and `runs/s08_signoff_900.rst`.
 
-The RTL is frozen at commit `93ba829` (coverage 99.8% of lines and of
-branches). The outline that the frozen netlist gives at 52% starting
-utilization and a 3.5:1 aspect is a die of 404.676 by 115.830 um
-(46,873.6 um2) and a core of 400.356 by 111.510 um (44,643.7 um2), as
-`doc/plan.rst` derives under "RTL freeze".
+The RTL is frozen at commit `93ba829`, and the outline was fixed at the
+freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
+`flow/settings.tcl`), as `doc/plan.rst` derives under "RTL freeze".
 
 ## Targets and results
 
-| Item | Target | Measured (run) |
-|---|---|---|
-| Core clock, first revision | 870 MHz, setup slack >= 0 at SS | +49.2 ps setup, +15.3 ps hold (sign-off run `s04` on `build/flow/12_final`) |
-| Core clock, second revision | 900 MHz by ECO on the same layout | +25.4 ps setup, +17.1 ps hold (sign-off run `s05` on `build/flow/13_eco`); 1,274 cells added, none moved, resized or removed |
-| Placed cells | about 52,000 (ceiling 104,000) | 86,228 at 870 MHz, 87,502 after the ECO, 72,791 synthesized (CHANNELS_PER_CYCLE = 1) |
-| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries |
-| SLVT share | at most 25% (flow aim 20%) | 2.4% at both revisions (`make own-checks`) |
-| Static IR drop | at most 2% | 1.28% at 870 MHz, 1.32% at 900 MHz (`s04`, `s05`) |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches |
-| Mutants | 85% all, 70% control | 86.7% (26 of 30), 90% (18 of 20) |
-| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps (`make own-checks`) |
-| Scan | 16 chains that shift | 16 of 16 shift on the final netlists of both revisions (`make own-checks`) |
-| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known (`make own-checks`) |
+Figures from runs `s09` (870 MHz, commit `e7c458b`) and `s08` (900 MHz, commit `7ab00e9`).
+
+| Item | Target | 870 MHz revision | 900 MHz revision |
+|---|---|---|---|
+| Core clock | 870 MHz, then 900 MHz by ECO; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold |
+| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) |
+| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 |
+| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 |
+| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL |
+| Workload cycles at gate level | equal on RTL and both netlists | 34,925 | 34,925 (`make cycles-check`) |
+| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% |
+| Static IR drop | at most 2% | 1.28% | 1.32% |
+| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL |
+| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree |
+| Scan | 16 chains that shift | 16 of 16 | 16 of 16 |
+| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL |
 
 The sign-off runs are recorded in `runs/`, with the figures of the last
-recorded runs in `runs/signoff.csv`.
+recorded runs in `runs/signoff.csv`. The sizes per unit and the reasons why
+the design is larger than the original estimate are in `doc/plan.rst`
+under "Size".
+
+## Hand-off
+
+`make handoff` writes one folder per revision under `build/handoff` (GDS,
+LEF abstract, Liberty at SS, TT and FF, flat netlists with and without
+physical cells, SPEF, a stand-alone SDC per mode, the pin order, the ECO
+for the 900 MHz revision, and a manifest with checksums and the commit).
+`doc/integration.rst` describes the folders, the pin orders
+(`doc/pin_order_870.csv`, `doc/pin_order_900.csv`) and what the cluster
+provides.
 
 ## Building
 
@@ -52,11 +68,14 @@ recorded runs in `runs/signoff.csv`.
 make place        # synthesis, floorplan, power grid, scan, placement
 make ci           # what continuous integration runs (the test command)
 make signoff      # both revisions to GDS, each with the whole sign-off and the own checks
-make eco          # the 900 MHz revision: timing repair on the routed layout
+make eco          # the 900 MHz revision: ECO rounds on the routed layout
+make handoff      # both revisions' hand-off folders, each with its manifest
+make handoff-check                # every hand-off view read back, the abstract against the layout
 make own-checks STAGE=12_final    # scan shift, reset, SLVT share, floorplan, clock trees
 make own-checks-bad               # each own check on its bad input, which it must fail
-make views        # LEF abstract and one Liberty view per corner
-make views-900    # the same for the 900 MHz revision
+make cycles-check # the workload on the RTL and both final netlists, with one cycle count
+make size-report  # cells, flops and area per unit
+make design-picture               # the picture above
 ```
 
 `make ci` is the test command. It runs the sign-off command's lock, design,
@@ -68,15 +87,17 @@ floorplan and scan check.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
-SIGNOFF PASS is signed off), OpenROAD, Yosys, Verilator, KLayout, Python 3 and
-the ASAP7 platform of OpenROAD-flow-scripts. The synthesis, place-and-route,
-simulation and equivalence tools, their versions and the step each runs are
-listed in `tools/README.rst`.
+SIGNOFF PASS is signed off), OpenROAD with OpenSTA, Yosys, Verilator,
+KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts. The
+synthesis, place-and-route, simulation and equivalence tools, their
+versions and the step each runs are listed in `tools/README.rst`.
 
 The 870 MHz revision is signed off with `signoff/dab_engine.toml`, and the
 900 MHz revision, an ECO on the 870 MHz layout whose RTL and scripts stay as
-they are, with `signoff/dab_engine_900.toml`, which holds the same limits, a
-`[frozen]` table against the 870 MHz layout and its own period goal. The
-checks that the sign-off command does not make are the project's own
-(`make own-checks`), and each is seen to fail on a bad input
-(`make own-checks-bad`).
+they are, with `signoff/dab_engine_900.toml`. That holds the same limits, a
+`[frozen]` table against the 870 MHz layout (logic, placement, pins, pin
+order, outline, ports and clock tree), its own period goal and a goal that
+holds the ECO to 4% of the 870 MHz instances. The checks that the sign-off
+command does not make are the project's own (`make own-checks`,
+`make cycles-check`, `make handoff-check`), and each is seen to fail on a
+bad input (`make own-checks-bad`, `make handoff-check-bad`).
