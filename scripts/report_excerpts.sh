@@ -10,7 +10,7 @@ for stage in "$@"; do
     excerpt=$out/$stage.txt
     echo "excerpt of the flow's reports, written by scripts/report_excerpts.sh" > "$excerpt"
     found=0
-    for report in timing.rpt clock.rpt cts.rpt congestion.rpt floorplan.rpt; do
+    for report in timing.rpt clock.rpt cts.rpt congestion.rpt floorplan.rpt rounds.rpt; do
         [ -f "$flow/$stage/$report" ] || continue
         found=1
         {
