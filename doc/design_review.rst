@@ -85,14 +85,17 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        than the 4% of instances allowed.
      - The 870 MHz flow repairs setup with a 20 ps margin; SLVT at most 20%
        at 870 MHz; the ECO locks unchanged cells during legalization.
-     - ECO run ``p04``: 1,274 cells added (1.5% of 86,228), none moved or
-       resized; 900 MHz sign-off runs ``s03`` and ``s05``.
+     - ECO rounds ``e02``: 7 cells added (0.008% of 86,228), none moved,
+       resized or removed, held to 4% by a goal of the 900 MHz sign-off
+       (run ``s08``).
    * - R9
      - low
      - The size limit lets synthesis reach three times the planned cells.
-     - None. The limit is a ceiling; the placed count is compared with 52,000
-       in the README, and the outline fixed at RTL freeze bounds the area.
-     - README size row.
+     - The limit is a ceiling. The plan's size is corrected per unit at RTL
+       freeze, the README compares the placed count with it and with the
+       original 52,000, and the outline fixed at RTL freeze bounds the area.
+     - README size row, ``doc/plan.rst`` "Size", die-area goal (``s08``,
+       ``s09``).
    * - C1
      - medium
      - An asynchronously asserted reset reaches synchronously reset flops at
