@@ -154,3 +154,15 @@ records, and so are the runs of the project's own checks (``g01``,
      - --
      - +49.2
      - +15.3
+   * - ``s10``
+     - ``make signoff``, both revisions, clean checkout of ``669ba34``
+     - PASS, PASS
+     - --
+     - +49.2, +25.4
+     - +15.3, +15.3
+   * - ``s11``
+     - ``p05`` and ``e02``, ``--release`` (the first 900 MHz run killed for lack of memory)
+     - PASS, PASS
+     - --
+     - +49.2, +25.4
+     - +15.3, +15.3

@@ -16,11 +16,20 @@ their SRAM columns along the south edge (black bars mark the macros' pin
 sides, facing each lane's channel), the center between lanes 1 and 2, the
 pin groups, and the core clock trunk with the two tree levels below it.
 
-**Status: both revisions pass sign-off.** The whole sign-off run gives
-SIGNOFF PASS for the 870 MHz layout (run `s09`, `build/flow/12_final`) and
-for the 900 MHz ECO layout (run `s08`, `build/flow/13_eco`), and the own
-checks pass on both. What the sign-off runs estimated or left out is listed
-in `runs/s02_signoff_870.rst` and `runs/s08_signoff_900.rst`.
+**Status: release 1.0, commit `669ba34`.** Both revisions are signed off.
+`make signoff` in a fresh clone of that commit with an empty build folder
+rebuilt both layouts and gave SIGNOFF PASS for the 870 MHz revision
+(`build/flow/12_final`) and the 900 MHz revision (`build/flow/13_eco`), with
+the own checks and the gate-level cycle comparison passing (run `s10`), and
+`signoff run --release` passed on both in the project's checkout (run
+`s11`). Closed at this release: the outline fixed in the settings, the
+corrected size plan, the ECO rounds with their own margins (7 cells, 0.008%
+of the instances), the frozen clock tree and ports, the 4% goal, the
+hand-off folders and the integration notes. Open: what the sign-off runs
+estimate or leave out (`runs/s08_signoff_900.rst`), mutant survivors 8, 10,
+20 and 100 (`runs/m01_mutants_bench.rst`), and the hand-off SDC's port
+slack at TT and FF, which differs from the project's SDC by up to 8.3 ps
+(`runs/h01_handoff.rst`). `signoff/pending` is empty.
 
 The RTL is frozen at commit `93ba829`, and the outline was fixed at the
 freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
@@ -28,7 +37,7 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures from runs `s09` (870 MHz, commit `e7c458b`) and `s08` (900 MHz, commit `7ab00e9`).
+Figures from the release runs `s10` and `s11` (commit `669ba34`), which repeat those of `s08` and `s09`.
 
 | Item | Target | 870 MHz revision | 900 MHz revision |
 |---|---|---|---|
