@@ -357,6 +357,11 @@ are not counted.
 Registers
 ---------
 
+The register file has two versions. Release 1.0 (the 870 MHz and 900 MHz
+revisions) has no read-and-clear counters. The 900f revision of release 1.1
+adds ``COUNTER_RC`` and reads a new ``ID``, so that software can tell it
+apart. Everything else is the same in all three revisions.
+
 All registers are 32 bits in the ``apb_clk`` domain. An access to a
 read-write or write-only register takes one access cycle (``apb_pready`` at 1
 in the first access-phase cycle). A counter read waits, with ``apb_pready``
@@ -375,7 +380,7 @@ a read-only register returns ``apb_pslverr`` and changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0DAB0001
+     - 0x0DAB0001 (release 1.0), 0x0DAB0002 (900f)
      - Block identifier
    * - 0x004
      - ``STATUS``
@@ -407,6 +412,12 @@ a read-only register returns ``apb_pslverr`` and changes nothing.
      - RO
      - 0
      - Core-domain event counter i (table below)
+   * - 0x180 + 4 i
+     - ``COUNTER_RC[i]``
+     - RO, clear on read
+     - 0
+     - Counter i, cleared by the read (900f only; release 1.0 answers
+       0x180 to 0x19C with ``apb_pslverr`` as unlisted addresses)
 
 Bits of a register that the table does not name read 0 and ignore writes.
 
@@ -449,9 +460,25 @@ since the last APB reset, modulo 65,536.
      - ``DRAINS``
      - Drains completed
 
-Counters are 32 bits, wrap, and are cleared by a core reset. A read returns
-the count as it stood at some cycle between the start of the access and its
-end.
+Counters are 32 bits, wrap, and are cleared by a core reset. A read of
+``COUNTER[i]`` returns the count as it stood in one core cycle between the
+start of the access and its end, and leaves the counter as it is.
+
+A read of ``COUNTER_RC[i]`` (900f) returns the count as it stood in one core
+cycle between the start of the access and its end, and clears the counter in
+that same core cycle. An event in the clearing cycle counts 1 in the new
+count, so that outside a reset no event is lost or counted twice: the values
+of successive read-and-clear accesses, plus a final plain read, add up to
+every event since the last core reset. Both reads wait with ``apb_pready`` at
+0 for the core and take the same time. A write to ``COUNTER_RC`` returns
+``apb_pslverr`` and changes nothing.
+
+The read request crosses into the core domain as a four-phase handshake
+through a two-flop synchronizer. The counter index and a clear flag are set
+at the start of the access and held until the handshake ends, and the core
+takes the snapshot, and for ``COUNTER_RC`` the clear, in the first core cycle
+in which it sees the request. The index and the flag are not changed by an
+APB reset, so that a clear can only reach the counter that was addressed.
 
 Resets
 ------
@@ -479,8 +506,8 @@ belongs to the traffic that the reset aborts.
        are swept to +0 in 256 cycles, with ``n_qry_ready`` and
        ``s_val_ready`` at 0. The core takes no commit until the sweep has
        ended and it has seen the commit request low.
-     - ``CORE_RESET`` reads 1. A counter read ends at once with
-       ``apb_pslverr``. A commit in progress, or a committed geometry not yet
+     - ``CORE_RESET`` reads 1. A counter read, plain or read-and-clear, ends
+       at once with ``apb_pslverr``. A commit in progress, or a committed geometry not yet
        swapped in, is dropped: ``SLOT_FULL`` returns to 0 and ``RECOMMIT`` is
        set. Geometry writes and commits return ``apb_pslverr`` until
        ``CORE_RESET`` is 0.
@@ -488,6 +515,8 @@ belongs to the traffic that the reset aborts.
      - The active window and its geometry are kept and computing goes on. A
        committed geometry not yet swapped in is dropped.
      - Registers return to their reset values and both handshakes to idle.
+       A read-and-clear in progress is abandoned. The core may already have
+       cleared its counter, and that count is then lost.
 
 Neighbours must treat a core reset as the end of every transfer in progress:
 the attention unit restarts with a header beat, the L2 slice restarts a load
@@ -521,7 +550,10 @@ Ordering where requests meet
      - The swap takes whichever geometry is in the slot when its other two
        conditions hold. A commit that arrives later waits for the next swap.
    * - A counter read during a core reset
-     - Ends at once with ``apb_pslverr`` and data 0.
+     - Ends at once with ``apb_pslverr`` and data 0. For ``COUNTER_RC``
+       the reset clears the counter anyway.
+   * - A read-and-clear in the core cycle of an event
+     - The event counts 1 in the new count and is not in the value read.
    * - A commit during a core reset
      - Refused with ``apb_pslverr``.
    * - A transfer in the cycle a reset is applied at the pin
