@@ -15,6 +15,7 @@ CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5
 PYTHON_EXE ?= python3
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/feco.mk
 
 .PHONY: synth synth-cpc2 floorplan pdn scan-swap global-place scan-stitch detail-place place \
 	cts global-route detail-route route fill final gds eco views views-900 signoff \
