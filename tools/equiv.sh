@@ -13,10 +13,10 @@ stages=$(realpath -e "$3")
 rm -rf "$work"
 mkdir -p "$work/inputs"
 
-# slow corner libraries as in synthesis, with the srams
+# slow corner libraries as in synthesis, slvt for the routed netlists, with the srams
 lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
 libraries=()
-for vt in RVT LVT; do
+for vt in RVT LVT SLVT; do
     libraries+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
         "$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
         "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"
