@@ -100,6 +100,64 @@ warning and gives the project SDC's worst setup and hold slack over the
 three corners, and at the slow corner the same slack at every port (run
 record ``h01``).
 
+In shift mode the timer (OpenSTA) lists 20,114 unconstrained endpoints with
+either SDC, at every corner. They belong to the registers behind the block's
+18 clock gates (ICG cells), one each for the front end, the scalar unit and
+the four lanes and one for each of the 12 gradient stores of the query input.
+These gates clock 10,729 flops and all 12 SRAMs. The shift SDC holds
+``scan_en`` at 1, which reaches the test enable (SE) of every gate. The timer
+then disables the gate's unconditional CLK to GCLK arc and keeps only the arc
+that the ASAP7 Liberty conditions on ``ENA+(!ENA*SE)``, which passes the
+falling edge alone. A register behind a gate sees no rising edge of
+``core_clk``, so it neither launches nor captures a timed path.
+
+.. list-table:: Unconstrained endpoints in shift mode
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Cause
+   * - ``scan_out[1]`` to ``scan_out[15]``
+     - 15
+     - Each core chain ends on a flop of lane 0, behind that lane's gate.
+       Chain 0 ends on an APB register, whose clock has no gate, so
+       ``scan_out[0]`` is timed.
+   * - Scan inputs (SI) of flops
+     - 10,714
+     - The previous flop of the chain is behind a gate (10,409 on gated
+       flops, 305 on ungated ones).
+   * - Data inputs (D) of flops
+     - 8,873
+     - Every register in the fan-in is behind a gate (8,077 on gated flops,
+       796 on ungated ones).
+   * - Write data of the four gradient SRAMs
+     - 512
+     - The same as for data inputs.
+
+check_setup lists only the endpoints that gated registers alone reach. The
+inputs of gated registers that an ungated register does reach (2,928 flop
+inputs and 632 SRAM inputs) are untimed as well, and report_checks shows
+their paths as unconstrained. The sign-off command times all of these
+registers itself (its help, "closing", section asap7).
+
+An integrator's timer must pass the clock through the gates in shift mode.
+Either of the following, with the hand-off shift SDC, leaves no register
+input or port unconstrained (OpenSTA, 900 MHz revision, SS, run record
+``h02``):
+
+- ``set_logic_dc [get_pins *.u_icg/SE]`` after the SDC, which frees the
+  gates' test enables. Only these 18 pins, which ``scan_en`` holds still in
+  shift, are then listed.
+- The ASAP7 sequential Liberty read with the ``when`` condition removed
+  from the ICG cells' conditional CLK to GCLK arc, so that the
+  unconditional arc stays enabled. Nothing is then listed.
+
+Both give the same slack. The worst setup and hold of the mode stay
++3,543.3 and +44.0 ps, and over the 20,114 endpoints they are +4,723.5 ps
+(``scan_out[4]``, against its 5,000 ps budget) and +51.8 ps (a chain step
+between two gradient stores). With another timer, shift mode is set up
+correctly once its own check lists no flop or SRAM input and no port.
+
 ``make handoff-check`` reads every folder back: the manifest, the abstract
 into the layout tool, each timing view into the timer, and the GDS into
 KLayout, and it compares the abstract's outline and pin shapes with the
@@ -202,6 +260,19 @@ command's figure at that power, fed from the M8 straps.
    * - Left to the cluster grid of the 2% limit
      - 0.72% (5.1 mV)
      - 0.68% (4.8 mV)
+
+The SRAM row is the sum of two parts. The SRAMs' typical Liberty views give
+their internal, switching and leakage power on the workload (29.0 mW at
+870 MHz and 29.9 mW at 900 MHz, 2.4 to 2.5 mW a macro), and the sign-off
+configuration adds the specification's 3 mW for each 256x64 and 6 mW for
+each 256x128 macro (48.0 mW in all). The sign-off report gives the sum as
+``macro_power_mw`` (77.04 and 77.92 mW). Its ``power_mw`` (111.98 and
+114.00 mW) holds the 48 mW as well, while its internal, switching and
+leakage figures hold the Liberty part alone. The drop analysis places each
+instance's power on it, the SRAMs with both parts (on average 5.41 mW on a
+256x64 and 8.44 mW on a 256x128 at 870 MHz, 5.48 and 8.52 mW at 900 MHz),
+so the drops in the table rest on 112.0 and 114.0 mW in all, 77.0 and
+77.9 mW of them in the SRAMs.
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no

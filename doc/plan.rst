@@ -420,12 +420,16 @@ Floorplan
 ---------
 
 The die is a strip of aspect 3.5 with its long edges north and south, between
-the attention unit and the L2 slice. Starting utilization is the synthesized
-standard-cell area, every flop counted as its scan twin, plus the macro area
-(11,236 um2), over the core area, at 52%. The core is inset 2.16 um from the
-die edge, a common multiple of the row height and the M4 pitch, so that macro
-pins land on tracks. The floorplan script derives the outline from the
-netlist it reads; the outline is fixed at RTL freeze.
+the attention unit and the L2 slice. Its outline was sized once, at RTL
+freeze, for a starting utilization of 52%: the synthesized standard-cell area
+of the frozen netlist, every flop counted as its scan twin, plus the macro
+area (11,236 um2), over the core area. The core is inset 2.16 um from the die
+edge, a common multiple of the row height and the M4 pitch, so that macro pins
+land on tracks. The flow settings hold the die size and the inset as numbers,
+and the floorplan script places into that outline. It stops when a core side
+is not a whole number of sites or rows, and it reports the starting
+utilization that the netlist it reads gives, so a later synthesis result
+moves the utilization and not the outline.
 
 From west to east the strip holds the register file, lanes 0 and 1, the
 center, and lanes 2 and 3. A lane is a column of its two value macros

@@ -89,7 +89,7 @@ Sign-off runs
 Each is a whole run of the sign-off command on a routed GDS. Partial runs
 that decided something (``e01``, ``e02``, ``m01``) are in their own
 records, and so are the runs of the project's own checks (``g01``,
-``h01``).
+``h01``, ``h02``).
 
 .. list-table::
    :header-rows: 1
