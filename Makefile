@@ -13,9 +13,15 @@ TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
 	asap7sc7p5t_28_SL_220121a.gds)
 PYTHON_EXE ?= python3
+
+# the 900f revision's patched copy of the sources
+FECO := build/feco
+FECO_SRC := $(FECO)/src
+FECO_CONFIG := signoff/$(DESIGN)_900f.toml
+FECO_RTL := $(addprefix $(FECO_SRC)/,$(RTL))
+FECO_BENCH := $(FECO_SRC)/tb/dab_tb.sv
 include scripts/checks.mk
 include scripts/handoff.mk
-include scripts/feco.mk
 
 .PHONY: synth synth-cpc2 floorplan pdn scan-swap global-place scan-stitch detail-place place \
 	cts global-route detail-route route fill final gds eco views views-900 signoff \
@@ -24,7 +30,7 @@ include scripts/feco.mk
 .DELETE_ON_ERROR:
 
 # the steps of continuous integration in order, each with its time
-CI_STEPS := bench ci-flow equiv early floorplan-check
+CI_STEPS := bench feco-bench ci-flow equiv early floorplan-check
 ci:
 	@for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
@@ -159,15 +165,18 @@ $(FLOW)/views_900/$(DESIGN)_%.lib: $(FLOW)/13_eco/$(DESIGN).odb flow/views.tcl $
 
 $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 
-# both revisions, each with the sign-off command and the own checks; every step runs, and any failure
+# every revision, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each
 # follows its inputs' content
-signoff: final eco
+signoff: final eco feco
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off-870"; \
 	$(MAKE) --no-print-directory own-checks STAGE=12_final || failed="$$failed own-checks-870"; \
 	signoff run signoff/$(DESIGN)_900.toml || failed="$$failed sign-off-900"; \
 	$(MAKE) --no-print-directory own-checks STAGE=13_eco || failed="$$failed own-checks-900"; \
+	signoff run $(FECO_CONFIG) || failed="$$failed sign-off-900f"; \
+	$(MAKE) --no-print-directory own-checks STAGE=14_feco || failed="$$failed own-checks-900f"; \
+	$(MAKE) --no-print-directory feco-equiv || failed="$$failed equivalence-900f"; \
 	$(MAKE) --no-print-directory cycles-check || failed="$$failed cycles"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
@@ -284,3 +293,5 @@ STAGES_REPORTED := 2_floorplan 7_detail_place 8_cts 9_global_route 10_detail_rou
 run-reports:
 	test -n "$(RUN)"
 	scripts/report_excerpts.sh runs/reports/$(RUN) $(FLOW) $(STAGES_REPORTED)
+
+include scripts/feco.mk

@@ -60,9 +60,12 @@ reset_x = { $(call simulation,$(RESET)/$(1).log,reset_x_tb,CHANNELS_PER_CYCLE=$(
 	status=$$?; grep '^reset sim' $(RESET)/$(1).log; \
 	test $$status -eq 0 && grep -q '^reset sim: pass' $(RESET)/$(1).log; }
 
-reset-sim: $(RTL) $(SRAM_MODELS) tests/reset_x_tb.sv tests/reset_x_icg.sv
+# the sources run, release 1.0's unless a revision names its own
+RESET_SOURCES ?= $(RTL)
+RESET_NAME ?= rtl
+reset-sim: $(RESET_SOURCES) $(SRAM_MODELS) tests/reset_x_tb.sv tests/reset_x_icg.sv
 	@mkdir -p $(RESET)
-	@$(call reset_x,rtl,$(RTL))
+	@$(call reset_x,$(RESET_NAME),$(RESET_SOURCES))
 
 # copy of the rtl sources: NAME
 reset_x_copy = rm -rf $(RESET)/$(1) && mkdir -p $(RESET)/$(1) && cp $(RTL) $(RESET)/$(1)/
@@ -149,14 +152,23 @@ cycles_run = rm -f $(CYCLES)/$(1).log; start=$$(date +%s); \
 	$(2); echo "exit $$?" >> $(CYCLES)/$(1).log; \
 	echo "cycles: $(1) ran in $$(($$(date +%s) - start)) s"
 
-cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(CYCLE_INPUTS)
+# the 900f revision runs its own patched rtl and bench
+workload_rtl_900f = $(call simulation,$(CYCLES)/$(1).log,dab_tb,,$(FECO_BENCH) tests/reset_x_icg.sv $(FECO_RTL) $(SRAM_MODELS),+test=workload +period_ns=$(2))
+workload_netlist_900f = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.sv && \
+	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,$(FECO_BENCH) $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
+
+cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v $(CYCLE_INPUTS) \
+	$(FECO_RTL) $(FECO_BENCH)
 	@mkdir -p $(CYCLES)
 	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
 	@$(call cycles_run,rtl_900,$(call workload_rtl,rtl_900,$(PERIOD_13_eco)))
+	@$(call cycles_run,rtl_900f,$(call workload_rtl_900f,rtl_900f,$(PERIOD_13_eco)))
 	@$(call cycles_run,12_final,$(call workload_netlist,12_final,$(FLOW)/12_final/$(DESIGN).v,$(PERIOD_12_final)))
 	@$(call cycles_run,13_eco,$(call workload_netlist,13_eco,$(FLOW)/13_eco/$(DESIGN).v,$(PERIOD_13_eco)))
+	@$(call cycles_run,14_feco,$(call workload_netlist_900f,14_feco,$(FLOW)/14_feco/$(DESIGN).v,$(PERIOD_13_eco)))
 	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
-	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log
+	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --netlist 12_final=$(CYCLES)/12_final.log \
+	    --netlist 13_eco=$(CYCLES)/13_eco.log --netlist 14_feco=$(CYCLES)/14_feco.log
 
 # The check must fail on a copy of the 900 MHz netlist whose slot timer bit 0 is stuck at 0,
 # which stretches the sample slots and fails the bench, and on an rtl log whose count is raised by one.
@@ -185,7 +197,7 @@ own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
 	    echo "== $$check on $(STAGE)"; \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FLOW)/$(STAGE)/$(DESIGN).v SCAN_NAME=$(STAGE) \
 	        CELL_MIX_DEF=$(FLOW)/$(STAGE)/$(DESIGN).def PLACED_DEF=$(FLOW)/$(STAGE)/$(DESIGN).def \
-	        CLOCK_REPORT=$(FLOW)/$(STAGE)/clock.rpt || failed="$$failed $$check"; \
+	        CLOCK_REPORT=$(FLOW)/$(STAGE)/clock.rpt $(STAGE_CHECK_SETTINGS_$(STAGE)) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: own checks on $(STAGE):$$failed"; exit 1; fi; \
 	echo "PASS: own checks on $(STAGE)"

@@ -4,16 +4,23 @@ handoff_goal := $(.DEFAULT_GOAL)
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := 870 900
+REVISIONS := 870 900 900f
 STAGE_870 := 12_final
 STAGE_900 := 13_eco
+STAGE_900f := 14_feco
 VIEWS_870 := views
 VIEWS_900 := views_900
+VIEWS_900f := views_900f
 PERIOD_870 := 1149.4
 PERIOD_900 := 1111.1
+PERIOD_900f := 1111.1
+TITLE_870 := 870 MHz revision
+TITLE_900 := 900 MHz revision
+TITLE_900f := 900f revision (900 MHz, release 1.1)
 CORNERS := slow typical fast
 PIN_REPORT := $(FLOW)/2_floorplan/pins.rpt
 ECO_SCRIPTS := $(notdir $(wildcard flow/eco*.tcl))
+FECO_SCRIPTS := feco.tcl feco_edit.tcl
 TIMER := sta -no_splash -exit
 
 # the project's SDC takes its reference register afresh in each timer run, nearest the mean of that
@@ -27,7 +34,8 @@ handoff: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/manifest.sha256)
 # contents of a folder: REVISION
 handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib) \
 	$(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc pin_order.csv \
-	$(if $(filter 900,$(1)),$(addprefix eco/,$(ECO_SCRIPTS) eco_steps.tcl rounds.rpt))
+	$(if $(filter 900,$(1)),$(addprefix eco/,$(ECO_SCRIPTS) eco_steps.tcl rounds.rpt)) \
+	$(if $(filter 900f,$(1)),$(addprefix eco/,$(FECO_SCRIPTS) eco_steps.tcl rounds.rpt 900f.patch))
 
 # files written with each finished stage's database
 define stage_outputs
@@ -58,7 +66,7 @@ define handoff_revision
 $(HANDOFF)/$(1)/manifest.sha256: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/handoff_manifest.py \
 	    $(HANDOFF_WORK)/checkout.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) \
-	    "$(DESIGN) $(1) MHz revision, core clock $(PERIOD_$(1)) ps, from $(FLOW)/$(STAGE_$(1)) and $(FLOW)/$(VIEWS_$(1))" \
+	    "$(DESIGN) $(TITLE_$(1)), core clock $(PERIOD_$(1)) ps, from $(FLOW)/$(STAGE_$(1)) and $(FLOW)/$(VIEWS_$(1))" \
 	    $(call handoff_files,$(1))
 
 $(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .spef): $(HANDOFF)/$(1)/%: $(FLOW)/$(STAGE_$(1))/%
@@ -86,6 +94,10 @@ $(HANDOFF)/$(1)/eco/%.tcl: flow/%.tcl
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/eco/eco_steps.tcl: tools/eco_steps.tcl
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/eco/%.patch: eco/%.patch
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

@@ -22,6 +22,16 @@ vars = { CORE_PERIOD_PS = "1111.1" }
 name = "shift"
 sdc = ["constraints/dab_engine_shift.sdc"]
 
+[frozen]
+start = "build/flow/12_final/dab_engine.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+# the counter index is no longer reset: its three flops stay in place under the name that synthesis
+# of the patched rtl gives them, and their old data logic (three gates and two hold buffers) is
+# removed; the new clear flag is a new sink of the apb clock tree
+except = ["u_regs.count_index*", "u_regs._2136_", "u_regs._2138_", "u_regs._2140_", "hold16367", "hold16400",
+    "u_regs.count_clear$_DFFE_PP_"]
+reason = "the netlist change adds gates, buffers and the clear flag's flop in free space beside the logic they serve, renames the counter index flops in place, removes only their old data logic, and leaves every other cell, the ports and the clock tree as they are"
+
 [[goal]]
 figure = "period_ns"
 max = 1.1111
@@ -36,3 +46,13 @@ max = 4.0
 # the workload at the revision's own period, for power and drop
 [power]
 workload = "test=workload +period_ns=1.1111"
+
+# read-and-clear: the clear flag and the counter index reach each counter's clear, beside the
+# snapshot that the shared listing already covers
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.count_clear", "u_regs.count_index"]
+to = ["u_sample_out.count_samples", "u_sample_out.count_queries", "u_sample_out.count_out_of_window",
+    "u_sample_out.count_invalid", "u_window_ctl.count_windows", "u_value_load.load_errors",
+    "u_query_in.query_errors", "u_drain.count_drains"]
+reason = "the flag and the index are set at the start of a counter read, before the request rises, and held until the acknowledge returns; the core acts on them only in the first cycle in which its synchronized request is high and its acknowledge low, and an APB reset leaves both as they are"
