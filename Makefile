@@ -289,7 +289,7 @@ clean-flow:
 
 # excerpts of the reports of the last flow run, for the run records: RUN=NAME
 RUN ?=
-STAGES_REPORTED := 2_floorplan 7_detail_place 8_cts 9_global_route 10_detail_route 12_final 13_eco
+STAGES_REPORTED := 2_floorplan 7_detail_place 8_cts 9_global_route 10_detail_route 12_final 13_eco 14_feco
 run-reports:
 	test -n "$(RUN)"
 	scripts/report_excerpts.sh runs/reports/$(RUN) $(FLOW) $(STAGES_REPORTED)

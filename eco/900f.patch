@@ -465,11 +465,24 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
        n_qry_data <= query_mem[query_next][127:0];
        n_qry_last <= query_mem[query_next][128];
      end else begin
-@@ -462,10 +500,34 @@
-     s_drn_ready <= ready_pattern(drain_mode, s_drn_ready, drain_percent, drain_phase);
-   end
+@@ -412,6 +450,7 @@
+   int drain_stalled = 0;
+   bit drain_burst_check = 1'b0;
+   bit drain_burst_pending = 1'b0;
++  bit drain_hold_last = 1'b0;
+   int drain_bursts = 0;
  
--  // apb master, driven and sampled on the falling edge
+   always @(posedge core_clk) begin
+@@ -459,13 +498,39 @@
+     else if (s_drn_valid)
+       drain_stalled++;
+     drain_phase++;
+-    s_drn_ready <= ready_pattern(drain_mode, s_drn_ready, drain_percent, drain_phase);
++    // the last beat of a drain can be held until the bench lets it go
++    s_drn_ready <= ready_pattern(drain_mode, s_drn_ready, drain_percent, drain_phase)
++                   && !(drain_hold_last && (drain_next - drain_start) % 1024 == 1023);
++  end
++
 +  // counter events seen at the ports: a run of edges with an event, and a running total
 +  int event_streak [8];
 +  longint event_total [8];
@@ -487,8 +500,9 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
 +        event_streak[i]++;
 +      event_total[i] += seen[i];
 +    end
-+  end
-+
+   end
+ 
+-  // apb master, driven and sampled on the falling edge
 +  // apb master, driven and sampled on the falling edge; processes that share it take turns
 +  bit apb_busy = 1'b0;
 +
@@ -501,7 +515,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
      @(negedge apb_clk);
      apb_psel = 1'b1;
      apb_penable = 1'b0;
-@@ -492,6 +554,7 @@
+@@ -492,6 +557,7 @@
      apb_penable = 1'b0;
      apb_pwrite = 1'b0;
      apb_pstrb = 4'h0;
@@ -509,7 +523,15 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
    endtask
  
    task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0,
-@@ -1068,11 +1131,492 @@
+@@ -953,6 +1019,7 @@
+       segment = 3 + phase;
+       point_outputs(segment);
+       point_inputs(segment);
++      // the stall rule of the last window end refers to drain beats of the old pointers
+       query_blocked_until = -1;
+       commit(info(segment, 1));
+       while (drain_next < drain_start + 300 + phase)
+@@ -1068,11 +1135,556 @@
      expect_commits(1);
    endtask
  
@@ -994,6 +1016,70 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
 +    end
 +  endtask
 +
++  // a drain's last beat released at a range of core edges after the APB edge that raises the
++  // request of a read-and-clear of COUNTER_RC[7]. the core clears a few edges later, so one release
++  // falls in the clearing cycle, where the drain must count 1 in the new count
++  task automatic run_drain_clear();
++    logic [31:0] data;
++    logic [31:0] remaining;
++    bit error;
++    int waits;
++    int segment;
++    int early;
++    int late;
++    realtime start;
++
++    read_clear(7, data, error, waits);
++    counter_expect(7, 0, "before the drains around a read-and-clear");
++    early = 0;
++    late = 0;
++    for (int offset = 0; offset < 5; offset++) begin
++      segment = 3 + offset % 4;
++      drain_hold_last = 1'b1;
++      point_outputs(segment);
++      point_inputs(segment);
++      query_blocked_until = -1;
++      wait_slot_free();
++      commit(info(segment, 1));
++
++      start = $realtime;
++      while (!(drain_next - drain_start == 1023 && s_drn_valid === 1'b1)) begin
++        @(negedge core_clk);
++        if ($realtime - start > 50000.0) begin
++          fail($sformatf("the last beat of the drain of segment %0d never came", segment));
++          break;
++        end
++      end
++      wait_core(8);
++
++      fork
++        read_clear(7, data, error, waits);
++        begin
++          @(posedge apb_clk iff (apb_psel && apb_penable));
++          repeat (offset) @(posedge core_clk);
++          @(negedge core_clk);
++          drain_hold_last = 1'b0;
++        end
++      join
++      wait_until_done(segment, 100.0);
++
++      apb_read(ADDR_COUNTER + 12'h1C, remaining);
++      if (error || longint'(data) + longint'(remaining) != 1)
++        fail($sformatf("drain released %0d core edges into a read-and-clear: COUNTER_RC[7] pslverr %b data %0d, then COUNTER[7] %0d, expected 1 in all",
++                       offset, error, data, remaining));
++      if (remaining == 0)
++        early++;
++      else
++        late++;
++      $display("%0.1f ns drain released %0d core edges into a read-and-clear: %0d in the value read, %0d after",
++               $realtime, offset, data, remaining);
++      clear_expect(7, remaining, "after a drain around a read-and-clear");
++    end
++    if (early == 0 || late == 0)
++      fail($sformatf("drain releases around a read-and-clear: %0d before the clear and %0d after, expected some of each",
++                     early, late));
++  endtask
++
    task automatic run_registers();
      logic [31:0] status;
      logic [31:0] data;
@@ -1003,7 +1089,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
      int base;
  
      wait_core_out_of_reset();
-@@ -1087,12 +1631,19 @@
+@@ -1087,12 +1699,19 @@
      read_expect(ADDR_COUNTER + 12'hC, 32'h0);
  
      // unlisted addresses
@@ -1024,7 +1110,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
      // field masks, strobes and access time
      for (int word = 0; word < 12; word++) begin
        apb_write(geometry_address(word), 32'hFFFF_FFFF, 1'b0, 4'hF, 1'b1);
-@@ -1191,20 +1742,25 @@
+@@ -1191,20 +1810,25 @@
      random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
      if (random_state == 0)
        random_state = 1;
@@ -1058,13 +1144,14 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
        watchdog_us = 240.0;
      $display("run %s seed %0d, core clock %0.4f ns", test_name, seed, period_ns);
  
-@@ -1229,6 +1785,10 @@
+@@ -1229,6 +1853,11 @@
        "reset_core": run_reset_core();
        "reset_apb": run_reset_apb();
        "registers": run_registers();
 +      "read_clear": begin
 +        run_read_clear();
 +        run_clear_edges();
++        run_drain_clear();
 +      end
        default: fail("unknown test");
      endcase

@@ -205,6 +205,6 @@ own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
 # each own check seen to fail on its bad input
 own-checks-bad:
 	$(MAKE) --no-print-directory scan-sim-bad reset-sim-bad slvt-share-bad floorplan-check-bad clock-check-bad flow-check-bad \
-	    eco-rounds-bad cycles-check-bad
+	    eco-rounds-bad cycles-check-bad feco-bench-bad feco-equiv-bad
 
 .DEFAULT_GOAL := $(checks_goal)

@@ -1,17 +1,14 @@
 #!/usr/bin/env python3
 """Compare the timing of a stage under the hand-off SDC with that under the project's SDC.
 
-usage: compare_timing.py WORK_DIR WRITER_CORNER CORNER..
+usage: compare_timing.py WORK_DIR CORNER..
 
 WORK_DIR holds, for each corner, project_CORNER and handoff_CORNER, each a
-figures file (.fig) and a log (.log) of scripts/sdc_timing.tcl. The hand-off
-SDC was written at WRITER_CORNER. It passes when neither SDC gives a warning
-as it is read, check_setup finds the same with both, every figure at
-WRITER_CORNER is equal (worst setup, worst hold and every port's worst setup
-and hold), and the worst setup and the worst hold over all the corners are
-equal. Differences are allowed at the
-other corners on port paths alone, since the project's SDC takes its reference
-register afresh at each corner. Exits 1 otherwise.
+figures file (.fig) and a log (.log) of scripts/sdc_timing.tcl; the hand-off
+SDC of a corner was written by the timer at that corner. It passes when
+neither SDC gives a warning as it is read, check_setup finds the same with
+both, and every figure of every corner is equal (worst setup, worst hold and
+every port's worst setup and hold). Exits 1 otherwise.
 """
 import os
 import sys
@@ -56,9 +53,9 @@ def differs(a, b):
 
 
 def main():
-    if len(sys.argv) < 4:
+    if len(sys.argv) < 3:
         raise SystemExit(__doc__)
-    work, writer, corners = sys.argv[1], sys.argv[2], sys.argv[3:]
+    work, corners = sys.argv[1], sys.argv[2:]
     problems = []
     figures = {}
     findings = {}
@@ -96,11 +93,10 @@ def main():
         gaps = [abs(project[key] - handoff[key]) for key in ports if project[key] is not None and handoff[key] is not None]
         print(f"{corner:8} {project[None, 'setup']:14.4f} {handoff[None, 'setup']:15.4f} "
               f"{project[None, 'hold']:13.4f} {handoff[None, 'hold']:14.4f} {max(gaps, default=0):23.4f} ps")
-        if corner == writer:
-            for key in sorted(set(project) & set(handoff), key=str):
-                if differs(project[key], handoff[key]):
-                    problems.append(f"{corner}: {key[0] or 'design'} {key[1]} slack {project[key]} ps with the "
-                                    f"project's SDC, {handoff[key]} ps with the hand-off SDC")
+        for key in sorted(set(project) & set(handoff), key=str):
+            if differs(project[key], handoff[key]):
+                problems.append(f"{corner}: {key[0] or 'design'} {key[1]} slack {project[key]} ps with the "
+                                f"project's SDC, {handoff[key]} ps with the hand-off SDC")
 
     for check in ("setup", "hold"):
         worst = [min(figures[side, corner][None, check] for corner in corners) for side in ("project", "handoff")]
@@ -117,7 +113,7 @@ def main():
         if findings["project", corner]:
             print(f"note: at {corner} check_setup gives the same {len(findings['project', corner])} lines with both, "
                   f"starting '{findings['project', corner][0]}'")
-    print(f"PASS: {work}: the hand-off SDC reads without a warning and gives the project SDC's slack")
+    print(f"PASS: {work}: each corner's hand-off SDC reads without a warning and gives the project SDC's slack")
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ feco_goal := $(.DEFAULT_GOAL)
 FECO_PATCH := eco/900f.patch
 FECO_RUNS := +test=read_clear
 
-.PHONY: feco-source feco-bench feco-synth feco feco-equiv feco-runs feco-bench-bad
+.PHONY: feco-source feco-bench feco-synth feco feco-equiv feco-equiv-bad feco-runs feco-bench-bad feco-picture
 
 feco-source: $(FECO)/design.json
 feco-synth: $(FLOW)/1_synth_900f/$(DESIGN).v
@@ -52,9 +52,13 @@ feco-runs: $(FECO_SRC)/applied
 	done; exit $$status
 
 # the added run must fail on each copy whose read-and-clear is wrong: the clear one core cycle
-# after the snapshot, or the clear on the neighbouring counter. a run that does not reach its
-# verdict (no BENCH FAIL, as when the copy does not build) fails the target
-FECO_FAULTS := clear_late clear_other
+# after the snapshot, the clear on the neighbouring counter, or a drain lost when it completes in
+# the clearing cycle. a run that does not reach its verdict (no BENCH FAIL, as when the copy does
+# not build) fails the target
+# front_end_ungated, the front end's gate left shut through a core reset, shows only from unknown
+# flop states: its own busy flags open the gate whenever they hold something to clear, so the run
+# sees it in four states alone, as unknown control outputs after power-on
+FECO_FAULTS := clear_late clear_other drain_clear_event front_end_ungated
 
 feco-bench-bad: $(FECO_SRC)/applied $(addprefix tests/cases/,$(addsuffix .patch,$(FECO_FAULTS)))
 	@status=0; for fault in $(FECO_FAULTS); do \
@@ -85,7 +89,7 @@ $(FLOW)/14_feco/inputs.sha256: flow/feco.tcl flow/feco_edit.tcl tools/eco_steps.
 	scripts/eco_rounds.py scripts/feco_rounds.py $(FECO_CONFIG) $(TIMING) $(FLOW)/13_eco/$(DESIGN).odb \
 	$(FLOW)/6_scan_stitch/chains.txt
 
-$(FLOW)/14_feco/$(DESIGN).odb: $(FLOW)/14_feco/inputs.sha256 $(FECO)/design.json $(FLOW)/1_synth_900f/$(DESIGN).v
+$(FLOW)/14_feco/$(DESIGN).odb: $(FLOW)/14_feco/inputs.sha256 | $(FECO)/design.json $(FLOW)/1_synth_900f/$(DESIGN).v
 	rm -rf $(@D)/round_* $(FECO_SIGNOFF)
 	@mkdir -p $(FECO_SIGNOFF)
 	@for round in $$(seq 1 $(FECO_ROUNDS)); do \
@@ -112,11 +116,22 @@ $(FLOW)/views_900f/$(DESIGN)_%.lib: $(FLOW)/14_feco/$(DESIGN).odb flow/views.tcl
 
 $(FLOW)/views_900f/$(DESIGN).lef: $(FLOW)/views_900f/$(DESIGN)_slow.lib ;
 
+# where the functional ECO put its cells, against the 900 MHz layout
+feco-picture: $(FLOW)/14_feco/$(DESIGN).odb $(FLOW)/13_eco/$(DESIGN).odb scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(FLOW)/13_eco/$(DESIGN).def $(FLOW)/14_feco/$(DESIGN).def \
+	    doc/layout_900f_eco.png $(LEFS)
+
 # the own checks of this revision read its chain report and its patched rtl
 STAGE_CHECK_SETTINGS_14_feco = SCAN_REPORT=$(FLOW)/14_feco/chains.txt RESET_SOURCES="$(FECO_RTL)" RESET_NAME=rtl_900f
 
 # the ECO's netlist against the patched rtl, proved by the equivalence tool with scan held off
 feco-equiv: $(FLOW)/14_feco/$(DESIGN).odb $(FLOW)/1_synth_900f/$(DESIGN).v
 	$(call equivalence,$(EQUIV)/feco,$(FLOW)/14_feco/$(DESIGN).v,$(FLOW)/1_synth_900f/stages,$(CHANNELS_PER_CYCLE),$(FECO_RTL))
+
+# the proof must find the identifier decode's AND turned into an OR
+feco-equiv-bad: $(FLOW)/14_feco/$(DESIGN).odb $(FLOW)/1_synth_900f/$(DESIGN).v
+	@mkdir -p $(EQUIV)
+	python3 tests/cases/break_netlist.py $(FLOW)/14_feco/$(DESIGN).v $(EQUIV)/feco_broken.v feco_apb_id_read_y
+	$(call equivalence_differs,$(EQUIV)/feco_broken,$(EQUIV)/feco_broken.v,$(FLOW)/1_synth_900f/stages,$(CHANNELS_PER_CYCLE),$(FECO_RTL))
 
 .DEFAULT_GOAL := $(feco_goal)

@@ -24,8 +24,7 @@ FECO_SCRIPTS := feco.tcl feco_edit.tcl
 TIMER := sta -no_splash -exit
 
 # the project's SDC takes its reference register afresh in each timer run, nearest the mean of that
-# corner; the hand-off SDC names the one taken at the setup corner
-SDC_CORNER := slow
+# corner, so the hand-off has an SDC of each mode for each corner, naming that corner's register
 
 .PHONY: handoff handoff-check handoff-check-bad pin-order $(addprefix handoff-check-,$(REVISIONS))
 
@@ -33,7 +32,8 @@ handoff: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/manifest.sha256)
 
 # contents of a folder: REVISION
 handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN)_$(corner).lib) \
-	$(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc pin_order.csv \
+	$(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef pin_order.csv \
+	$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(DESIGN)_$(mode)_$(corner).sdc)) \
 	$(if $(filter 900,$(1)),$(addprefix eco/,$(ECO_SCRIPTS) eco_steps.tcl rounds.rpt)) \
 	$(if $(filter 900f,$(1)),$(addprefix eco/,$(FECO_SCRIPTS) eco_steps.tcl rounds.rpt 900f.patch))
 
@@ -107,34 +107,33 @@ $(HANDOFF)/$(1)/eco/rounds.rpt: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-# stand-alone SDC of a mode: written by the timer from the project's SDC at the setup corner, and
-# delivered once it gives the project SDC's slack; REVISION, MODE
+# stand-alone SDC of a mode at a corner: written by the timer from the project's SDC at that corner,
+# and delivered once each corner's gives the project SDC's slack there; REVISION, MODE
 define handoff_mode
-$(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc: $(call timing_inputs,$(1)) constraints/$(DESIGN)_$(2).sdc
+$(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2)_%.sdc: $(call timing_inputs,$(1)) constraints/$(DESIGN)_$(2).sdc
 	@mkdir -p $$(@D)
 	TIMING_WRITE_SDC=$$@ \
-	TIMING_TITLE="$(DESIGN), $(2) mode, $(1) MHz revision: constraints/$(DESIGN)_$(2).sdc as the timer reads it on $(FLOW)/$(STAGE_$(1)) at $(SDC_CORNER), in ps and fF" \
-	    $$(call handoff_timing,$(1),constraints/$(DESIGN)_$(2).sdc,$(SDC_CORNER),$$(@D)/project_$(SDC_CORNER))
+	TIMING_TITLE="$(DESIGN), $(2) mode, $(TITLE_$(1)), $$* corner: constraints/$(DESIGN)_$(2).sdc as the timer reads it on $(FLOW)/$(STAGE_$(1)) at $$*, in ps and fF" \
+	    $$(call handoff_timing,$(1),constraints/$(DESIGN)_$(2).sdc,$$*,$$(@D)/project_$$*)
 
-$(HANDOFF_WORK)/$(1)/$(2)/project_$(SDC_CORNER).fig: $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc ;
+$(HANDOFF_WORK)/$(1)/$(2)/project_%.fig: $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2)_%.sdc ;
 
-$(HANDOFF_WORK)/$(1)/$(2)/project_%.fig: $(call timing_inputs,$(1)) constraints/$(DESIGN)_$(2).sdc
-	@mkdir -p $$(@D)
-	$$(call handoff_timing,$(1),constraints/$(DESIGN)_$(2).sdc,$$*,$$(basename $$@))
-
-$(HANDOFF_WORK)/$(1)/$(2)/handoff_%.fig: $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc $(call timing_inputs,$(1))
+$(HANDOFF_WORK)/$(1)/$(2)/handoff_%.fig: $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2)_%.sdc $(call timing_inputs,$(1))
 	$$(call handoff_timing,$(1),$$<,$$*,$$(basename $$@))
 
 $(HANDOFF_WORK)/$(1)/$(2)/compare.txt: scripts/compare_timing.py \
 	    $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/$(1)/$(2)/project_$(corner).fig $(HANDOFF_WORK)/$(1)/$(2)/handoff_$(corner).fig)
-	python3 scripts/compare_timing.py $$(@D) $(SDC_CORNER) $(CORNERS) > $$@.new; status=$$$$?; cat $$@.new; test $$$$status -eq 0
+	python3 scripts/compare_timing.py $$(@D) $(CORNERS) > $$@.new; status=$$$$?; cat $$@.new; test $$$$status -eq 0
 	mv $$@.new $$@
 
-$(HANDOFF)/$(1)/$(DESIGN)_$(2).sdc: $(HANDOFF_WORK)/$(1)/$(2)/compare.txt
+$(HANDOFF)/$(1)/$(DESIGN)_$(2)_%.sdc: $(HANDOFF_WORK)/$(1)/$(2)/compare.txt
 	@mkdir -p $$(@D)
-	cp $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2).sdc $$@
+	cp $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2)_$$*.sdc $$@
 endef
 $(foreach revision,$(REVISIONS),$(foreach mode,func shift,$(eval $(call handoff_mode,$(revision),$(mode)))))
+
+# the timer runs behind each comparison stay, for the records and the bad inputs
+.PRECIOUS: $(HANDOFF_WORK)/%.sdc $(HANDOFF_WORK)/%.fig
 
 # read-backs, each failing on an error or a warning
 # the abstract into the layout tool: LEF, PINS, LOG
@@ -187,10 +186,10 @@ handoff-check-bad: $(HANDOFF_870)/manifest.sha256 $(HANDOFF_WORK)/870/func/compa
 	! ( cd $(BAD) && sha256sum --check --quiet --ignore-missing manifest.sha256 )
 	mkdir -p $(BAD)/sdc
 	cp $(HANDOFF_WORK)/870/func/project_slow.fig $(HANDOFF_WORK)/870/func/project_slow.log $(BAD)/sdc/
-	sed '/^set_output_delay .*\[get_ports {n_sgr_valid}\]$$/d' $(HANDOFF_870)/$(DESIGN)_func.sdc > $(BAD)/sdc/dropped.sdc
-	test $$(diff $(HANDOFF_870)/$(DESIGN)_func.sdc $(BAD)/sdc/dropped.sdc | grep -c '^<') -eq 2
+	sed '/^set_output_delay .*\[get_ports {n_sgr_valid}\]$$/d' $(HANDOFF_870)/$(DESIGN)_func_slow.sdc > $(BAD)/sdc/dropped.sdc
+	test $$(diff $(HANDOFF_870)/$(DESIGN)_func_slow.sdc $(BAD)/sdc/dropped.sdc | grep -c '^<') -eq 2
 	$(call handoff_timing,870,$(BAD)/sdc/dropped.sdc,slow,$(BAD)/sdc/handoff_slow)
-	! python3 scripts/compare_timing.py $(BAD)/sdc slow slow > $(BAD)/sdc/compare.log
+	! python3 scripts/compare_timing.py $(BAD)/sdc slow > $(BAD)/sdc/compare.log
 	cat $(BAD)/sdc/compare.log
 	grep -q "^FAIL: .*n_sgr_valid" $(BAD)/sdc/compare.log
 	@echo "PASS: every read-back and the SDC comparison fail on their broken inputs"
