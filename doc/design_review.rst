@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets, clock, reset and
-power plans, and the design's own hazards. A second pass added C1 to C3. Each
+power plans, and the design's own hazards. A second pass added C1 to C3, and
+the read-and-clear change of the 900f revision (release 1.1) had its own
+review, which gave F1 to F4. Each
 row gives the failing case, its severity, the fix now in the plan or the
 interface document, and the testbench run or flow run that covers it. Runs
 named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
@@ -125,3 +127,43 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        counted in ``LOAD_ERRORS``.
      - ``test=reset_core`` (load cut at beat 200, drain cut mid-way);
        ``test=protocol`` (early and missing ``s_val_last``).
+   * - F1
+     - high
+     - An APB reset during a read-and-clear abandons the access while the
+       core may already have cleared the counter, so its count is lost. If
+       the counter index returned to 0 with the APB reset, a request still
+       in the synchronizer would clear counter 0 instead of the one read.
+     - The interface states that the count may be lost. The index and the
+       clear flag are not reset by the APB reset, so a clear can reach only
+       the counter that was addressed.
+     - ``test=read_clear`` on the patched copy: APB reset swept from 0 to 7
+       edges into a read-and-clear of six different counters, no other
+       counter changed and later counts consistent, and the first access
+       after the reset served (run ``b01``).
+   * - F2
+     - high
+     - The 4% goal counted from the 900 MHz layout would count the
+       functional ECO alone and hide the cells of the timing ECO.
+     - The 900f configuration's frozen table starts from the 870 MHz layout,
+       so ``eco_share_pct`` counts both ECOs against the 870 MHz instances.
+     - Sign-off goal ``eco_share_pct`` of ``dab_engine-900f`` and the share
+       column of the stage's ``rounds.rpt`` (runs ``f01``, ``s12``).
+   * - F3
+     - medium
+     - The ECO rounds' slack check reads the 900 MHz configuration, whose
+       layout variable names the timing ECO's stage, so rounds of a new
+       stage would be judged on the wrong layout.
+     - The 900f configuration has its own layout variable, and each round of
+       ``14_feco`` is judged by that configuration's slack check on the
+       round's own database and logged in the stage's own table.
+     - ``build/flow/14_feco/rounds.rpt`` (run ``f01``).
+   * - F4
+     - medium
+     - The scan check reads the chain report of the scan stitch, which lacks
+       a flop added by the ECO, so the new flop's chain would fail the check
+       or go unchecked.
+     - The ECO stitches the new flop into the APB chain beside the counter
+       index and writes its own chain report (chain 0, 357 flops), which
+       this revision's scan check reads.
+     - ``make own-checks STAGE=14_feco``: scan shift through all 16 chains
+       (run ``s12``).

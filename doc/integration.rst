@@ -9,38 +9,58 @@ Ports, beats and registers are specified in the interface document.
 Revisions
 ---------
 
-Two revisions are delivered, and the cluster takes the one of its speed
-bin. Both have the same outline, pins, macro placement, clock tree and
-netlist function, which the 900 MHz sign-off configuration checks against
-the 870 MHz layout (its ``[frozen]`` table).
+Three revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
+revisions, and the cluster takes the one of its speed bin. Release 1.1 adds
+the 900f revision, the 900 MHz revision with the read-and-clear counters
+(``COUNTER_RC``) made by a functional ECO on its layout. All three have the
+same outline, pins, macro placement and clock tree, which the 900 MHz and
+900f sign-off configurations check against the 870 MHz layout (their
+``[frozen]`` tables). The 870 MHz and 900 MHz revisions have the same
+netlist function. Software tells the revisions apart by ``ID``.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
+     - ``ID``
      - Core clock
      - Layout
      - Difference
    * - 870 MHz
+     - 0x0DAB0001
      - 1,149.4 ps
      - ``build/flow/12_final``
      - --
    * - 900 MHz
+     - 0x0DAB0001
      - 1,111.1 ps
      - ``build/flow/13_eco``
      - 7 buffers added by one ECO round on 5 setup endpoints, 167 nets
        rerouted (0.008% of the instances)
+   * - 900f
+     - 0x0DAB0002
+     - 1,111.1 ps
+     - ``build/flow/14_feco``
+     - The 900 MHz layout with the 371 cells of the netlist change (the
+       clear flag's flop among them) and 20 buffers added, the counter
+       index's three flops renamed in place and 5 cells removed (0.47% of
+       the 870 MHz instances over both ECOs)
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers each revision into a folder of its own:
 ``build/handoff/870`` from the routed layout (``build/flow/12_final``) and
-its views (``build/flow/views``), and ``build/handoff/900`` from the ECO
-layout (``build/flow/13_eco``) and its views (``build/flow/views_900``).
-Both folders hold the same files, and the 900 MHz folder also holds the ECO
-in ``eco/``: the round script (``eco.tcl``), its repair step
-(``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). A folder is
+its views (``build/flow/views``), ``build/handoff/900`` from the ECO layout
+(``build/flow/13_eco``) and its views (``build/flow/views_900``), and
+``build/handoff/900f`` from the functional ECO's layout
+(``build/flow/14_feco``) and its views (``build/flow/views_900f``). The
+folders hold the same files. The 900 MHz folder also holds the ECO in
+``eco/``: the round script (``eco.tcl``), its repair step
+(``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). The 900f
+folder holds its own in ``eco/``: the RTL patch (``900f.patch``), the round
+script (``feco.tcl``), the netlist change (``feco_edit.tcl``), the repair
+step and the log of its rounds. A folder is
 rebuilt from a checkout with ``make handoff``, which builds every stage that
 it needs first.
 
@@ -67,8 +87,9 @@ it needs first.
        supply connections
    * - ``dab_engine.spef``
      - Parasitics of the routed block, for every corner
-   * - ``dab_engine_func.sdc``, ``dab_engine_shift.sdc``
-     - Stand-alone constraints of each mode, in ps and fF
+   * - ``dab_engine_func_slow.sdc``, ``dab_engine_func_typical.sdc``,
+       ``dab_engine_func_fast.sdc``, and the same for ``shift``
+     - Stand-alone constraints of each mode for each corner, in ps and fF
    * - ``pin_order.csv``
      - Pin order of the revision (see below)
    * - ``manifest.sha256``
@@ -76,8 +97,8 @@ it needs first.
        from, and whether the checkout had uncommitted changes
 
 The manifest reads with ``sha256sum -c manifest.sha256`` from inside the
-folder. ``make views``, ``make views-900``, ``make gds`` and ``make eco``
-still give the single views in the flow's own folders.
+folder. ``make views``, ``make views-900``, ``make gds``, ``make eco`` and
+``make feco`` still give the single views in the flow's own folders.
 
 Sign-off times each mode at three corners (slow with maximum RC, typical,
 and fast with minimum RC), but the ASAP7 kit has a single set of extraction
@@ -91,14 +112,13 @@ at the block's registers, through a Tcl file of the sign-off command
 SDC of a mode is the same set of constraints as the timer reads it on the
 routed block after the tree: the revision's period (1149.4 ps or 1111.1 ps),
 clocks propagated, and every port delay a number with a named reference
-register (``-reference_pin``). That register is the one the project's SDC
-takes at the slow corner. In a timer run of one corner the project's SDC
-takes the register nearest that corner's own mean, so at the typical and
-fast corners the slack of port paths can differ from the project's by a few
-picoseconds. ``make handoff`` delivers an SDC only when it reads without a
-warning and gives the project SDC's worst setup and hold slack over the
-three corners, and at the slow corner the same slack at every port (run
-record ``h01``).
+register (``-reference_pin``). In a timer run of one corner the project's
+SDC takes the register nearest that corner's own mean arrival, which is not
+the same register at every corner, so the hand-off has an SDC of each mode
+for each corner, written at that corner, and a corner is timed with its
+own. ``make handoff`` delivers them only when each reads without a warning
+and gives, at its corner, the project SDC's worst setup and hold slack and
+the same slack at every port (run records ``h01`` and ``h03``).
 
 In shift mode the timer (OpenSTA) lists 20,114 unconstrained endpoints with
 either SDC, at every corner. They belong to the registers behind the block's
@@ -169,7 +189,8 @@ Pin orders
 
 The floorplan script places every pin; its lists are the pin orders. The
 floorplan's pin report gives each revision's pin order file,
-``doc/pin_order_870.csv`` and ``doc/pin_order_900.csv``, with each pin's
+``doc/pin_order_870.csv``, ``doc/pin_order_900.csv`` and
+``doc/pin_order_900f.csv``, with each pin's
 edge, position along the edge, direction, layer and center in um.
 ``make pin-order`` writes them again and checks every pin against the
 revision's DEF, and ``make handoff`` refuses a file that the report no
@@ -210,7 +231,8 @@ L2 slice can run straight wires across the abutment.
 What the cluster provides
 -------------------------
 
-- ``core_clk`` at up to 870 MHz, or 900 MHz for the second revision, and
+- ``core_clk`` at up to 870 MHz, or 900 MHz for the 900 MHz and 900f
+  revisions, and
   ``apb_clk`` at up to 100 MHz, asynchronous to each other. The block's
   own trees give a mean insertion delay of 375 ps on ``core_clk`` and
   173 ps on ``apb_clk`` at SS, which the cluster's clock tree balances
@@ -245,20 +267,26 @@ command's figure at that power, fed from the M8 straps.
    * - Figure
      - 870 MHz (run ``s09``)
      - 900 MHz (run ``s08``)
+     - 900f (run ``s12``)
    * - Power per engine (estimate)
      - 112.0 mW
+     - 114.0 mW
      - 114.0 mW
    * - of which SRAMs (estimate)
      - 77.0 mW
      - 77.9 mW
+     - 77.9 mW
    * - Power of 48 engines (estimate)
      - 5.38 W
+     - 5.47 W
      - 5.47 W
    * - Static drop in the block
      - 1.28% (8.9 mV)
      - 1.32% (9.2 mV)
+     - 1.32% (9.2 mV)
    * - Left to the cluster grid of the 2% limit
      - 0.72% (5.1 mV)
+     - 0.68% (4.8 mV)
      - 0.68% (4.8 mV)
 
 The SRAM row is the sum of two parts. The SRAMs' typical Liberty views give
@@ -272,7 +300,10 @@ leakage figures hold the Liberty part alone. The drop analysis places each
 instance's power on it, the SRAMs with both parts (on average 5.41 mW on a
 256x64 and 8.44 mW on a 256x128 at 870 MHz, 5.48 and 8.52 mW at 900 MHz),
 so the drops in the table rest on 112.0 and 114.0 mW in all, 77.0 and
-77.9 mW of them in the SRAMs.
+77.9 mW of them in the SRAMs. The 900f revision's figures are those of the
+900 MHz revision to within 0.01 mW: its 394 new cells are control logic
+that switches only on register accesses, and the workload reads no
+``COUNTER_RC``.
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no

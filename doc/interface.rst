@@ -475,7 +475,7 @@ every event since the last core reset. Both reads wait with ``apb_pready`` at
 
 The read request crosses into the core domain as a four-phase handshake
 through a two-flop synchronizer. The counter index and a clear flag are set
-at the start of the access and held until the handshake ends, and the core
+in the setup phase of the access and held until the handshake ends, and the core
 takes the snapshot, and for ``COUNTER_RC`` the clear, in the first core cycle
 in which it sees the request. The index and the flag are not changed by an
 APB reset, so that a clear can only reach the counter that was addressed.
@@ -506,8 +506,8 @@ belongs to the traffic that the reset aborts.
        are swept to +0 in 256 cycles, with ``n_qry_ready`` and
        ``s_val_ready`` at 0. The core takes no commit until the sweep has
        ended and it has seen the commit request low.
-     - ``CORE_RESET`` reads 1. A counter read, plain or read-and-clear, ends
-       at once with ``apb_pslverr``. A commit in progress, or a committed geometry not yet
+     - ``CORE_RESET`` reads 1. While it does, a counter read, plain or
+       read-and-clear, ends at once with ``apb_pslverr`` and data 0. A commit in progress, or a committed geometry not yet
        swapped in, is dropped: ``SLOT_FULL`` returns to 0 and ``RECOMMIT`` is
        set. Geometry writes and commits return ``apb_pslverr`` until
        ``CORE_RESET`` is 0.

@@ -626,6 +626,45 @@ other, so the bound over all endpoints is used. The hold margin equals the
 flow's own, and the difference lies in the padding: the flow's hold repair
 also pads endpoints that meet the margin, and the ECO's does not.
 
+Functional ECO
+--------------
+
+The 900f revision of release 1.1 adds the read-and-clear counters and the
+new ``ID`` to the 900 MHz revision. The RTL and testbench changes are one
+patch, ``eco/900f.patch``, which make applies to a copy of ``rtl/`` and
+``tb/`` under ``build/feco``, so that release 1.0 still rebuilds from its own
+sources. The copy is synthesized whole for the sign-off command's
+equivalence check, and the layout change is the stage ``14_feco``
+(``flow/feco.tcl``, ``make feco``) on the routed 900 MHz database.
+
+The netlist change was derived by hand from the patch and is written out in
+``flow/feco_edit.tcl``. Every changed register gets gates in front of its
+data pin, so that its old logic stays as it is, and every existing cell
+keeps its name, master and place:
+
+- Each of the 256 counter flops: bits 1 to 31 take their old data ANDed
+  with the counter's inverted clear, and bit 0 takes its old data XORed with
+  the clear ANDed with the old count bit, which outside a reset is the event
+  of the cycle.
+- The clear of each counter is decoded from the synchronized request, the
+  acknowledge, the core's reset, the clear flag and the index, beside the
+  counter.
+- On the APB side a read-and-clear starts as a counter read does, where it
+  used to end at once with an error, and an ``ID`` read loads 0x0DAB0002.
+- The counter index is no longer reset, so its data logic is rebuilt and
+  its three flops take the name that synthesis of the patched RTL gives
+  them, in place. The clear flag is a new scan flop on an ungated leaf of
+  the APB clock tree, stitched into chain 0 behind the index, and the stage
+  writes its own chain report.
+
+New cells are placed at the cell they serve and legalized with every other
+cell locked, buffers go on the new nets only, the changed nets are routed
+again, and the layout is filled. Each round then repairs at the timing
+ECO's margins (12 ps setup, 15 ps hold), because the new paths come without
+hold repair of their own, and is judged by the 900f configuration's slack
+check, as the timing ECO's rounds are. The 4% goal of that configuration
+counts both ECOs against the 870 MHz instances.
+
 RTL freeze
 ----------
 

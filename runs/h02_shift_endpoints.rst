@@ -5,7 +5,8 @@ Run ``h01`` found 20,114 unconstrained endpoints in shift mode and put the
 scan inputs down, without proof, to the clock gates. The timer (OpenSTA
 3.1.0) read the 900 MHz hand-off folder of release 1.0 (``dab_engine.v`` and
 ``dab_engine.spef``, which equal those of ``13_eco``, and
-``dab_engine_shift.sdc``) with the slow-corner Liberty that the flow reads,
+``dab_engine_shift.sdc``, written at the slow corner and now named
+``dab_engine_shift_slow.sdc``) with the slow-corner Liberty that the flow reads,
 through ``scripts/shift_endpoints.tcl``. The script lists the endpoints,
 traces each register's clock pin back to a port or a clock gate, sorts each
 endpoint by its capturing clock and by the launches in its fan-in, and
@@ -15,7 +16,7 @@ about a minute and a half.
 .. code-block:: text
 
    H=build/handoff/900
-   TIMING_NETLIST=$H/dab_engine.v TIMING_SPEF=$H/dab_engine.spef TIMING_SDC=$H/dab_engine_shift.sdc \
+   TIMING_NETLIST=$H/dab_engine.v TIMING_SPEF=$H/dab_engine.spef TIMING_SDC=$H/dab_engine_shift_slow.sdc \
        SHIFT_OUT=build/h02/held sta -no_splash -exit scripts/shift_endpoints.tcl > build/h02/held.log
    # then the same with SHIFT_GATES=liberty or SHIFT_GATES=logic_dc, SHIFT_OUT=build/h02/$SHIFT_GATES
    # and SHIFT_LISTED=build/h02/held/check_setup.txt, which reports the paths of the listed endpoints

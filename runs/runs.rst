@@ -82,6 +82,16 @@ and the sign-off command's output for each sign-off run in
      - 0
      - 86,235
      - 13,163.8
+   * - ``f01``
+     - patched copy, 900f (``eco/900f.patch``)
+     - functional ECO, 900f (1 round)
+     - +12.8
+     - 0
+     - +15.3
+     - --
+     - 0
+     - 86,621
+     - 13,198.9
 
 Sign-off runs
 -------------
@@ -89,7 +99,7 @@ Sign-off runs
 Each is a whole run of the sign-off command on a routed GDS. Partial runs
 that decided something (``e01``, ``e02``, ``m01``) are in their own
 records, and so are the runs of the project's own checks (``g01``,
-``h01``, ``h02``).
+``h01``, ``h02``, ``h03``) and of the 900f bench (``b01``).
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +176,9 @@ records, and so are the runs of the project's own checks (``g01``,
      - --
      - +49.2, +25.4
      - +15.3, +15.3
+   * - ``s12``
+     - ``f01``, 900f, ``--record`` (a first run without it failed only the record check)
+     - PASS, 29 passed
+     - --
+     - +25.4
+     - +15.3

@@ -36,3 +36,22 @@ dab_engine-900,setup_slack_ns,0.025401
 dab_engine-900,synth_cells,72791
 dab_engine-900,timed_endpoints,72412
 dab_engine-900,wire_length_um,639019
+dab_engine-900f,bench_cycles,34925
+dab_engine-900f,bench_drain_cycles_max,1023
+dab_engine-900f,bench_sample_rate_pct,99.67
+dab_engine-900f,bench_single_drain_cycles_max,1023
+dab_engine-900f,bench_single_sample_rate_pct,99.65
+dab_engine-900f,cell_area_um2,13198.9
+dab_engine-900f,core_area_um2,44643.7
+dab_engine-900f,die_area_um2,46873.6
+dab_engine-900f,eco_share_pct,0.474324
+dab_engine-900f,excepted_endpoints,2468
+dab_engine-900f,exceptions,12
+dab_engine-900f,hold_slack_ns,0.015279
+dab_engine-900f,max_delays_ns,11.1111
+dab_engine-900f,period_ns,1.1111
+dab_engine-900f,power_mw,114.002
+dab_engine-900f,setup_slack_ns,0.025401
+dab_engine-900f,synth_cells,73101
+dab_engine-900f,timed_endpoints,72416
+dab_engine-900f,wire_length_um,640863
