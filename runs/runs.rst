@@ -182,3 +182,15 @@ records, and so are the runs of the project's own checks (``g01``,
      - --
      - +25.4
      - +15.3
+   * - ``s13``
+     - ``make signoff``, three revisions, clean checkout of ``bbc7f57`` (release 1.1)
+     - PASS, PASS, PASS
+     - --
+     - +49.2, +25.4, +25.4
+     - +15.3, +15.3, +15.3
+   * - ``s14``
+     - ``f01``, 900f, ``--release`` at ``bbc7f57``
+     - PASS, 30 passed
+     - --
+     - +25.4
+     - +15.3

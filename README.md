@@ -27,23 +27,25 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.1 candidate.** All three revisions pass the sign-off. `make signoff` in a fresh clone with an empty build folder is to rebuild
-every layout and give SIGNOFF PASS for the 870 MHz revision
+**Status: release 1.1, commit `bbc7f57`.** All three revisions are signed
+off. `make signoff` in a fresh clone of that commit with an empty build
+folder rebuilt every layout and gave SIGNOFF PASS for the 870 MHz revision
 (`build/flow/12_final`), the 900 MHz revision (`build/flow/13_eco`) and the
 900f revision (`build/flow/14_feco`), with the own checks, the equivalence
 proof of the 900f netlist and the gate-level cycle comparison passing, and
-the 870 and 900 MHz figures those of release 1.0 (run `s13`, to come), and
-`signoff run --release` on the 900f revision (run `s14`, to come). Closed at
-this release: the read-and-clear counters and the new `ID` as a patch and a
+the 870 and 900 MHz figures those of release 1.0 (run `s13`, 60 min).
+`signoff run --release` passed on the 900f revision (run `s14`). Closed at this
+release: the read-and-clear counters and the new `ID` as a patch and a
 functional ECO on the 900 MHz layout (runs `b01`, `f01`, `s12`), the
 design review's F1 to F4, the floorplan text of the plan, the cause of the
 shift-mode endpoints that a timer leaves unconstrained (run `h02`), the
 sources of the power and drop figures, and a hand-off SDC for each corner,
-which gives the project SDC's slack at every port there (run `h03`; release
-1.0's single SDC differed at TT and FF by up to 8.3 ps). Open: what the
-sign-off runs estimate or leave out (`runs/s08_signoff_900.rst`), and
-mutant survivors 8, 10 and 100 of release 1.0 and survivor 108 of the
-patched copy, which two-state simulation cannot show
+which gives the project SDC's slack at every port there (run `h03`;
+release 1.0's single SDC differed at TT and FF by up to 8.3 ps). Open:
+what the sign-off runs estimate or leave out (`runs/s08_signoff_900.rst`),
+and the mutant survivors, 8, 10, 20, 100 and 108 on release 1.0's sources
+and 8, 10, 100 and 108 on the patched copy, of which 108 gives the
+design's outputs from every start state in two-state simulation
 (`runs/m01_mutants_bench.rst`, `runs/s12_signoff_900f.rst`).
 `signoff/pending` is empty.
 
@@ -57,7 +59,7 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures of the 870 and 900 MHz revisions from the release 1.0 runs `s10` and `s11` (commit `669ba34`), and of the 900f revision from run `s12`.
+Figures from the release 1.1 run `s13` (commit `bbc7f57`), which repeats release 1.0's `s10` and `s11` for the 870 and 900 MHz revisions and `s12` for the 900f revision.
 
 | Item | Target | 870 MHz revision | 900 MHz revision | 900f revision |
 |---|---|---|---|---|
@@ -71,7 +73,7 @@ Figures of the 870 and 900 MHz revisions from the release 1.0 runs `s10` and `s1
 | Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% |
 | Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) |
-| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 90% (27 of 30), 90% (18 of 20) |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) |
 | Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added |
 | Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) |
 | Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) |
