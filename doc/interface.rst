@@ -357,10 +357,24 @@ are not counted.
 Registers
 ---------
 
-The register file has two versions. Release 1.0 (the 870 MHz and 900 MHz
+The register file has three versions. Release 1.0 (the 870 MHz and 900 MHz
 revisions) has no read-and-clear counters. The 900f revision of release 1.1
 adds ``COUNTER_RC`` and reads a new ``ID``, so that software can tell it
-apart. Everything else is the same in all three revisions.
+apart. The 900s revision of release 1.2 has the 900f register file. The 900m
+revision of release 1.2 adds ``DRAINING`` to ``STATUS`` and reads its own
+``ID``. Everything else is the same in all five revisions.
+
+.. list-table:: Identifier of each revision
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+   * - 870 MHz, 900 MHz (release 1.0)
+     - 0x0DAB0001
+   * - 900f (release 1.1), 900s (release 1.2)
+     - 0x0DAB0002
+   * - 900m (release 1.2)
+     - 0x0DAB0003
 
 All registers are 32 bits in the ``apb_clk`` domain. An access to a
 read-write or write-only register takes one access cycle (``apb_pready`` at 1
@@ -380,13 +394,14 @@ a read-only register returns ``apb_pslverr`` and changes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0DAB0001 (release 1.0), 0x0DAB0002 (900f)
+     - See the table above
      - Block identifier
    * - 0x004
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 ``SLOT_FULL``; 1 ``CORE_RESET``; 2 ``RECOMMIT`` (write 1 to clear); 31:16 ``COMMITS``
+     - 0 ``SLOT_FULL``; 1 ``CORE_RESET``; 2 ``RECOMMIT`` (write 1 to clear);
+       3 ``DRAINING`` (900m only, 0 in the other revisions); 31:16 ``COMMITS``
    * - 0x008
      - ``COMMIT``
      - WO
@@ -428,6 +443,24 @@ write to ``SHAPE``, ``ORIGIN``, ``WINDOW`` or ``COMMIT`` returns
 the core's reset and clear-sweep state; while it is 1 the same writes are
 refused the same way. ``COMMITS`` counts the geometries taken by the core
 since the last APB reset, modulo 65,536.
+
+``DRAINING`` (900m) is 1 while a drain is in progress. In the core domain it
+is 1 from the core cycle after a drain starts until its last beat has been
+accepted at the south port, so beats that wait in the drain buffer or in the
+output register because ``s_drn_ready`` is 0 keep it at 1. It is held in a
+core register and crosses into the APB domain through a two-flop
+synchronizer, so ``STATUS`` shows it two to three ``apb_clk`` edges after the
+core changes it. Software that waits for ``DRAINING`` at 0 has every drain
+counted in ``DRAINS``. A core reset clears it. The synchronizer is not reset
+by an APB reset, so the first access after an APB reset already reads the
+drain's state.
+
+``CORE_RESET`` and ``DRAINING`` cross on separate synchronizers. A core reset
+during a drain changes both in the same core cycle, but one ``STATUS`` read
+can show ``DRAINING`` at 0 while ``CORE_RESET`` still reads 0, a combination
+that never held in the core. Software that sees ``DRAINING`` fall must read
+``STATUS`` again at least three ``apb_clk`` cycles later before it takes
+``CORE_RESET`` at 0 to mean that no core reset has occurred.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -510,13 +543,15 @@ belongs to the traffic that the reset aborts.
        read-and-clear, ends at once with ``apb_pslverr`` and data 0. A commit in progress, or a committed geometry not yet
        swapped in, is dropped: ``SLOT_FULL`` returns to 0 and ``RECOMMIT`` is
        set. Geometry writes and commits return ``apb_pslverr`` until
-       ``CORE_RESET`` is 0.
+       ``CORE_RESET`` is 0. ``DRAINING`` (900m) falls two to three edges
+       after the core enters reset.
    * - ``apb_rst_n`` alone
      - The active window and its geometry are kept and computing goes on. A
        committed geometry not yet swapped in is dropped.
      - Registers return to their reset values and both handshakes to idle.
        A read-and-clear in progress is abandoned. The core may already have
-       cleared its counter, and that count is then lost.
+       cleared its counter, and that count is then lost. ``DRAINING`` (900m)
+       keeps following the core, since its synchronizer is not reset.
 
 Neighbours must treat a core reset as the end of every transfer in progress:
 the attention unit restarts with a header beat, the L2 slice restarts a load
