@@ -20,6 +20,14 @@ FECO_SRC := $(FECO)/src
 FECO_CONFIG := signoff/$(DESIGN)_900f.toml
 FECO_RTL := $(addprefix $(FECO_SRC)/,$(RTL))
 FECO_BENCH := $(FECO_SRC)/tb/dab_tb.sv
+
+# the 900s and 900m revisions: the 900f copy with spares, and a copy with the second patch
+SPARE_CONFIG := signoff/$(DESIGN)_900s.toml
+MECO := build/meco
+MECO_SRC := $(MECO)/src
+MECO_CONFIG := signoff/$(DESIGN)_900m.toml
+MECO_RTL := $(addprefix $(MECO_SRC)/,$(RTL))
+MECO_BENCH := $(MECO_SRC)/tb/dab_tb.sv
 include scripts/checks.mk
 include scripts/handoff.mk
 
@@ -295,3 +303,4 @@ run-reports:
 	scripts/report_excerpts.sh runs/reports/$(RUN) $(FLOW) $(STAGES_REPORTED)
 
 include scripts/feco.mk
+include scripts/meco.mk
