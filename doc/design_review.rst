@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets, clock, reset and
 power plans, and the design's own hazards. A second pass added C1 to C3, and
 the read-and-clear change of the 900f revision (release 1.1) had its own
-review, which gave F1 to F4. Each
+review, which gave F1 to F4. The spare cells of the 900s revision and the
+metal-only change of the 900m revision (release 1.2) gave S1 to S7. Each
 row gives the failing case, its severity, the fix now in the plan or the
 interface document, and the testbench run or flow run that covers it. Runs
 named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
@@ -167,3 +168,72 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        this revision's scan check reads.
      - ``make own-checks STAGE=14_feco``: scan shift through all 16 chains
        (run ``s12``).
+   * - S1
+     - high
+     - The spare flops are scan flops of the design's own master, and the
+       scan shift and floorplan checks fail on every scan flop on no chain,
+       so the 900s revision (170 unchained spare flops) and the 900m
+       revision could never pass them.
+     - Spares carry the ``spare_`` prefix. Both checks leave out a scan flop
+       whose clock pin is on a tie net and whose name has the prefix, and
+       still fail on a clocked scan flop on no chain.
+     - ``make own-checks`` on 15_spare and 16_meco, and ``make
+       spare-checks-bad``: a spare flop with its clock connected but not
+       stitched, and a tied flop without the prefix, each fail both checks.
+   * - S2
+     - high
+     - ``DRAINING`` taken from one drain register falls when the last read
+       is issued, while up to nine beats (drain buffer and output register,
+       the last beat among them) can still wait on ``s_drn_ready`` at 0.
+       Software that waits for it then reads one drain fewer in ``DRAINS``.
+       The drain's busy signal is combinational and not fit to cross.
+     - ``DRAINING`` spans the drain from its start to its accepted last beat.
+       A new core register holds the OR of the drain's busy state and
+       ``s_drn_valid``, and only its output crosses.
+     - The 900m bench with ``s_drn_ready`` held at 0 before the last beat,
+       ``STATUS`` read there and ``DRAINS`` read after ``DRAINING`` falls;
+       ``make meco-bench-bad`` fails a copy that takes the read state alone.
+   * - S3
+     - low
+     - A reset ``DRAINING`` synchronizer reads 0 in the first two accesses
+       after an APB reset during a drain, although such accesses are served
+       normally and ``CORE_RESET`` reads correctly there.
+     - The synchronizer is not reset, as the core-busy synchronizer is not.
+     - The 900m bench: an APB reset during a drain and a ``STATUS`` read in
+       the first cycle after it ends; ``make meco-bench-bad`` fails a copy
+       whose synchronizer the APB reset clears.
+   * - S4
+     - low
+     - Spares are ``dont_touch``, and the database refuses to connect or
+       disconnect pins of such instances, so the metal-only stage would stop
+       at its first rewire.
+     - The stage clears ``dont_touch`` on each spare that it uses and keeps
+       it on the rest.
+     - The 16_meco stage log and its list of used spares.
+   * - S5
+     - low
+     - The functional ECO's proof found no register relation while renamed
+       flops kept their old names, and used spare flops would keep spare
+       names.
+     - The used spare flops are renamed in place to the names that synthesis
+       of the twice-patched copy gives the new registers, and the 900m
+       frozen table's except list names both.
+     - ``make meco-equiv`` (the equivalence tool on the 900m netlist against
+       the twice-patched RTL) and the 900m sign-off equivalence check.
+   * - S6
+     - low
+     - A square grid of 24 um pitch leaves the centre of each square 24 um
+       (Manhattan) from a cluster, and a metal-only fix cannot add a buffer
+       beside a driver.
+     - A staggered grid that brings every register within 20 um.
+     - The reach figures of the 15_spare stage's spare report.
+   * - S7
+     - low
+     - A core reset during a drain changes ``CORE_RESET`` and ``DRAINING``
+       on the same core edge, but each crosses on its own synchronizer, so
+       one ``STATUS`` read can show a combination that never held.
+     - The interface tells software to read ``STATUS`` again at least three
+       APB cycles after ``DRAINING`` falls before it takes ``CORE_RESET`` at
+       0 as final.
+     - Interface text; the 900m bench accepts either value of the other bit
+       in that window of a core reset mid-drain.

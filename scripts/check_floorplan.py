@@ -5,6 +5,7 @@ usage: check_floorplan.py SETTINGS START_DEF PLACED_DEF LEF..
 
 START_DEF is the design before placement with the scan flops in (utilization at start),
 PLACED_DEF the placed and stitched design. Exits 1 on any miss, and prints each one.
+An unused spare flop (named spare_*, its clock on a tie cell's net) may be on no chain.
 """
 import re
 import sys
@@ -341,7 +342,13 @@ def check_chains(design, directions):
                 fail(f"chain {index} ends on {chain[-1]}, the first stage of a synchronizer")
         on_chain.update(chain)
         lengths.append(len(chain))
-    missing = scan_flops - on_chain
+    def tied_clock(inst):
+        source, _ = driver.get(pin_of[inst].get("CLK"), (None, None))
+        return source not in (None, "PIN") and components[source][0].startswith(("TIELO", "TIEHI"))
+
+    spares = {inst for inst in scan_flops - on_chain if inst.startswith("spare_") and tied_clock(inst)}
+    print(f"spare flops left out: {len(spares)}")
+    missing = scan_flops - on_chain - spares
     if missing:
         fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
     core = lengths[1:]

@@ -5,8 +5,8 @@ checks_goal := $(.DEFAULT_GOAL)
 CHECKS := build/checks
 SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad slvt-share slvt-share-bad clock-check clock-check-bad \
-	eco-rounds-bad cycles-check cycles-check-bad own-checks own-checks-bad
+.PHONY: scan-sim scan-sim-bad spare-checks-bad reset-sim reset-sim-bad slvt-share slvt-share-bad clock-check \
+	clock-check-bad eco-rounds-bad cycles-check cycles-check-bad own-checks own-checks-bad
 
 # cell models
 # the kit models its RVT cells alone, so the LVT and SLVT ones are renamed copies made at run time
@@ -51,6 +51,39 @@ scan-sim-bad: $(SCAN_NETLIST) $(CELL_COPIES) tests/scan_shift_tb.sv scripts/scan
 	python3 tests/cases/break_chain.py $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN)/swapped.v swap 3 100 200
 	! $(call scan_shift,swapped,$(SCAN)/swapped.v)
 	grep -q '^scan sim: chain 3 FAIL' $(SCAN)/swapped.log
+
+# unused spare flops
+# both chain checks must fail on a copy of the spare stage whose spare_000_flop_0 is clocked by a leaf
+# of apb_clk, and on one whose tied spare_000_flop_0 is renamed extra_000_flop_0
+SPARE_STAGE ?= 15_spare
+SPARE_CLOCK_NET ?= clknet_leaf_0_apb_clk
+SPARE := $(CHECKS)/spare
+SPARE_INPUT := $(FLOW)/$(SPARE_STAGE)/$(DESIGN)
+
+# both chain checks on a copy, failing on FLOP alone: NAME, FLOP
+spare_chains_fail = ! python3 scripts/scan_chains.py $(SPARE)/$(1).v $(FLOW)/$(SPARE_STAGE)/chains.txt \
+	    $(SPARE)/$(1).expected > $(SPARE)/$(1)_scan.log && \
+	! python3 scripts/check_floorplan.py flow/settings.tcl $(FLOW)/4_scan_swap/$(DESIGN).def $(SPARE)/$(1).def \
+	    $(LEFS) > $(SPARE)/$(1)_floorplan.log && \
+	grep -h '^spare flops left out' $(SPARE)/$(1)_scan.log $(SPARE)/$(1)_floorplan.log && \
+	grep '^scan netlist: scan flop $(2) is on no chain$$' $(SPARE)/$(1)_scan.log && \
+	grep '^FAIL: 1 scan flops are on no chain, such as $(2)$$' $(SPARE)/$(1)_floorplan.log
+
+spare-checks-bad: $(SPARE_INPUT).odb $(FLOW)/4_scan_swap/$(DESIGN).odb scripts/scan_chains.py scripts/check_floorplan.py
+	@mkdir -p $(SPARE)
+	sed '/ spare_000_flop_0 (/,/;/ s/\.CLK([^)]*)/.CLK($(SPARE_CLOCK_NET))/' $(SPARE_INPUT).v > $(SPARE)/clocked.v
+	test "$$(diff $(SPARE_INPUT).v $(SPARE)/clocked.v | grep -c '^> .*\.CLK($(SPARE_CLOCK_NET))')" -eq 1
+	sed -e 's/ ( spare_000_flop_0 CLK )//' -e 's/^\( *- $(SPARE_CLOCK_NET) \)/\1( spare_000_flop_0 CLK ) /' \
+	    $(SPARE_INPUT).def > $(SPARE)/clocked.def
+	grep -q '^ *- $(SPARE_CLOCK_NET) ( spare_000_flop_0 CLK )' $(SPARE)/clocked.def
+	test "$$(grep -c '( spare_000_flop_0 CLK )' $(SPARE)/clocked.def)" -eq 1
+	$(call spare_chains_fail,clocked,spare_000_flop_0)
+
+	sed 's/\bspare_000_flop_0\b/extra_000_flop_0/g' $(SPARE_INPUT).v > $(SPARE)/renamed.v
+	sed 's/\bspare_000_flop_0\b/extra_000_flop_0/g' $(SPARE_INPUT).def > $(SPARE)/renamed.def
+	grep -q '( extra_000_flop_0 CLK )' $(SPARE)/renamed.def
+	! grep -q 'spare_000_flop_0\b' $(SPARE)/renamed.v $(SPARE)/renamed.def
+	$(call spare_chains_fail,renamed,extra_000_flop_0)
 
 # unknowns after reset
 RESET := $(CHECKS)/reset
@@ -157,8 +190,14 @@ workload_rtl_900f = $(call simulation,$(CYCLES)/$(1).log,dab_tb,,$(FECO_BENCH) t
 workload_netlist_900f = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.sv && \
 	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,$(FECO_BENCH) $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
 
-cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v $(CYCLE_INPUTS) \
-	$(FECO_RTL) $(FECO_BENCH)
+# and the 900m revision its twice-patched rtl and bench
+workload_rtl_900m = $(call simulation,$(CYCLES)/$(1).log,dab_tb,,$(MECO_BENCH) tests/reset_x_icg.sv $(MECO_RTL) $(SRAM_MODELS),+test=workload +period_ns=$(2))
+workload_netlist_900m = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.sv && \
+	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,$(MECO_BENCH) $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
+
+cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v \
+	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(CYCLE_INPUTS) $(FECO_RTL) $(FECO_BENCH) \
+	$(MECO_RTL) $(MECO_BENCH)
 	@mkdir -p $(CYCLES)
 	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
 	@$(call cycles_run,rtl_900,$(call workload_rtl,rtl_900,$(PERIOD_13_eco)))
@@ -166,9 +205,14 @@ cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14
 	@$(call cycles_run,12_final,$(call workload_netlist,12_final,$(FLOW)/12_final/$(DESIGN).v,$(PERIOD_12_final)))
 	@$(call cycles_run,13_eco,$(call workload_netlist,13_eco,$(FLOW)/13_eco/$(DESIGN).v,$(PERIOD_13_eco)))
 	@$(call cycles_run,14_feco,$(call workload_netlist_900f,14_feco,$(FLOW)/14_feco/$(DESIGN).v,$(PERIOD_13_eco)))
+	@$(call cycles_run,rtl_900m,$(call workload_rtl_900m,rtl_900m,$(PERIOD_13_eco)))
+	@$(call cycles_run,15_spare,$(call workload_netlist_900f,15_spare,$(FLOW)/15_spare/$(DESIGN).v,$(PERIOD_13_eco)))
+	@$(call cycles_run,16_meco,$(call workload_netlist_900m,16_meco,$(FLOW)/16_meco/$(DESIGN).v,$(PERIOD_13_eco)))
 	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
-	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --netlist 12_final=$(CYCLES)/12_final.log \
-	    --netlist 13_eco=$(CYCLES)/13_eco.log --netlist 14_feco=$(CYCLES)/14_feco.log
+	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --rtl rtl_900m=$(CYCLES)/rtl_900m.log \
+	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log \
+	    --netlist 14_feco=$(CYCLES)/14_feco.log --netlist 15_spare=$(CYCLES)/15_spare.log \
+	    --netlist 16_meco=$(CYCLES)/16_meco.log
 
 # The check must fail on a copy of the 900 MHz netlist whose slot timer bit 0 is stuck at 0,
 # which stretches the sample slots and fails the bench, and on an rtl log whose count is raised by one.
@@ -204,7 +248,7 @@ own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
 
 # each own check seen to fail on its bad input
 own-checks-bad:
-	$(MAKE) --no-print-directory scan-sim-bad reset-sim-bad slvt-share-bad floorplan-check-bad clock-check-bad flow-check-bad \
-	    eco-rounds-bad cycles-check-bad feco-bench-bad feco-equiv-bad
+	$(MAKE) --no-print-directory scan-sim-bad spare-checks-bad reset-sim-bad slvt-share-bad floorplan-check-bad \
+	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad feco-bench-bad feco-equiv-bad
 
 .DEFAULT_GOAL := $(checks_goal)

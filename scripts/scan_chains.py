@@ -3,13 +3,15 @@
 
 Writes the chain length and the inversion from scan_in to scan_out of each
 chain, one line a chain, for the shift simulation. Exits 1 when a link of the
-netlist differs from the report or a scan flop is on no chain.
+netlist differs from the report or a scan flop is on no chain. An unused spare
+flop (named spare_*, its clock on a tie cell's net) may be on no chain.
 """
 import re
 import sys
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 
@@ -95,12 +97,15 @@ def main():
     cells, drivers = read_netlist(netlist_path)
     problems = []
 
-    # every scan flop on exactly one chain
+    # every scan flop but the unused spares on exactly one chain
     scan_flops = {name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell)}
     listed = [flop for chain in chains for flop in chain["flops"]]
+    tie_nets = {net for cell, pins in cells.values() if TIE_CELL.match(cell) for net in pins.values() if net}
+    spares = {flop for flop in scan_flops - set(listed)
+              if flop.startswith("spare_") and cells[flop][1].get("CLK") in tie_nets}
     for flop in set(listed) - scan_flops:
         problems.append(f"{flop} is in the report but is no scan flop of the netlist")
-    for flop in sorted(scan_flops - set(listed))[:10]:
+    for flop in sorted(scan_flops - set(listed) - spares)[:10]:
         problems.append(f"scan flop {flop} is on no chain")
     if len(listed) != len(set(listed)):
         problems.append(f"{len(listed) - len(set(listed))} flops are listed twice")
@@ -133,6 +138,7 @@ def main():
 
     for problem in problems[:20]:
         print(f"scan netlist: {problem}")
+    print(f"spare flops left out: {len(spares)}")
     lengths = " ".join(str(chain["length"]) for chain in chains)
     verdict = "FAIL" if problems else "pass"
     print(f"scan netlist: {verdict}, {len(chains)} chains of {len(listed)} flops ({len(scan_flops)} scan flops in the netlist), "
