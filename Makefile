@@ -38,7 +38,7 @@ include scripts/handoff.mk
 .DELETE_ON_ERROR:
 
 # the steps of continuous integration in order, each with its time
-CI_STEPS := bench feco-bench ci-flow equiv early floorplan-check
+CI_STEPS := bench meco-bench ci-flow equiv early floorplan-check
 ci:
 	@for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
@@ -176,8 +176,9 @@ $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 # every revision, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each
 # follows its inputs' content
-signoff: final eco feco
+signoff: final eco feco spare meco
 	@failed=""; \
+	$(MAKE) --no-print-directory feco-bench || failed="$$failed bench-900f"; \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off-870"; \
 	$(MAKE) --no-print-directory own-checks STAGE=12_final || failed="$$failed own-checks-870"; \
 	signoff run signoff/$(DESIGN)_900.toml || failed="$$failed sign-off-900"; \
@@ -185,6 +186,11 @@ signoff: final eco feco
 	signoff run $(FECO_CONFIG) || failed="$$failed sign-off-900f"; \
 	$(MAKE) --no-print-directory own-checks STAGE=14_feco || failed="$$failed own-checks-900f"; \
 	$(MAKE) --no-print-directory feco-equiv || failed="$$failed equivalence-900f"; \
+	signoff run $(SPARE_CONFIG) || failed="$$failed sign-off-900s"; \
+	$(MAKE) --no-print-directory own-checks STAGE=15_spare || failed="$$failed own-checks-900s"; \
+	signoff run $(MECO_CONFIG) || failed="$$failed sign-off-900m"; \
+	$(MAKE) --no-print-directory own-checks STAGE=16_meco || failed="$$failed own-checks-900m"; \
+	$(MAKE) --no-print-directory meco-equiv || failed="$$failed equivalence-900m"; \
 	$(MAKE) --no-print-directory cycles-check || failed="$$failed cycles"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
@@ -297,10 +303,12 @@ clean-flow:
 
 # excerpts of the reports of the last flow run, for the run records: RUN=NAME
 RUN ?=
-STAGES_REPORTED := 2_floorplan 7_detail_place 8_cts 9_global_route 10_detail_route 12_final 13_eco 14_feco
+STAGES_REPORTED := 2_floorplan 7_detail_place 8_cts 9_global_route 10_detail_route 12_final 13_eco 14_feco \
+	15_spare 16_meco
 run-reports:
 	test -n "$(RUN)"
 	scripts/report_excerpts.sh runs/reports/$(RUN) $(FLOW) $(STAGES_REPORTED)
 
 include scripts/feco.mk
+include scripts/spare.mk
 include scripts/meco.mk

@@ -1,26 +1,36 @@
-# hand-off folders of both revisions, built under build/handoff
+# hand-off folders of every revision, built under build/handoff
 # an included rule must not become the default goal
 handoff_goal := $(.DEFAULT_GOAL)
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := 870 900 900f
+REVISIONS := 870 900 900f 900s 900m
 STAGE_870 := 12_final
 STAGE_900 := 13_eco
 STAGE_900f := 14_feco
+STAGE_900s := 15_spare
+STAGE_900m := 16_meco
 VIEWS_870 := views
 VIEWS_900 := views_900
 VIEWS_900f := views_900f
+VIEWS_900s := views_900s
+VIEWS_900m := views_900m
 PERIOD_870 := 1149.4
 PERIOD_900 := 1111.1
 PERIOD_900f := 1111.1
+PERIOD_900s := 1111.1
+PERIOD_900m := 1111.1
 TITLE_870 := 870 MHz revision
 TITLE_900 := 900 MHz revision
 TITLE_900f := 900f revision (900 MHz, release 1.1)
+TITLE_900s := 900s revision (900 MHz with spare cells, release 1.2)
+TITLE_900m := 900m revision (900 MHz metal-only change, release 1.2)
 CORNERS := slow typical fast
 PIN_REPORT := $(FLOW)/2_floorplan/pins.rpt
 ECO_SCRIPTS := $(notdir $(wildcard flow/eco*.tcl))
 FECO_SCRIPTS := feco.tcl feco_edit.tcl
+SPARE_SCRIPTS := spare.tcl
+MECO_SCRIPTS := meco.tcl meco_edit.tcl
 TIMER := sta -no_splash -exit
 
 # the project's SDC takes its reference register afresh in each timer run, nearest the mean of that
@@ -35,7 +45,9 @@ handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN
 	$(DESIGN).v $(DESIGN)_physical.v $(DESIGN).spef pin_order.csv \
 	$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(DESIGN)_$(mode)_$(corner).sdc)) \
 	$(if $(filter 900,$(1)),$(addprefix eco/,$(ECO_SCRIPTS) eco_steps.tcl rounds.rpt)) \
-	$(if $(filter 900f,$(1)),$(addprefix eco/,$(FECO_SCRIPTS) eco_steps.tcl rounds.rpt 900f.patch))
+	$(if $(filter 900f,$(1)),$(addprefix eco/,$(FECO_SCRIPTS) eco_steps.tcl rounds.rpt 900f.patch)) \
+	$(if $(filter 900s,$(1)),spare_map.txt $(addprefix eco/,$(SPARE_SCRIPTS) eco_steps.tcl 900f.patch)) \
+	$(if $(filter 900m,$(1)),spare_map.txt $(addprefix eco/,$(MECO_SCRIPTS) rounds.rpt connections.rpt 900f.patch 900m.patch))
 
 # files written with each finished stage's database
 define stage_outputs
@@ -101,9 +113,15 @@ $(HANDOFF)/$(1)/eco/%.patch: eco/%.patch
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/eco/rounds.rpt: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb
+$(HANDOFF)/$(1)/eco/rounds.rpt $(HANDOFF)/$(1)/eco/connections.rpt: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb
 	@mkdir -p $$(@D)
-	cp $(FLOW)/$(STAGE_$(1))/rounds.rpt $$@
+	cp $(FLOW)/$(STAGE_$(1))/$$(@F) $$@
+
+# the spares that the layout leaves free, less those that the metal-only change used
+$(HANDOFF)/$(1)/spare_map.txt: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb scripts/spare_map.py
+	@mkdir -p $$(@D)
+	python3 scripts/spare_map.py $(FLOW)/$(STAGE_$(1))/$(DESIGN).def "$(DESIGN) $(TITLE_$(1)): spare cells free" $$@ \
+	    $(if $(filter 16_meco,$(STAGE_$(1))),$(FLOW)/$(STAGE_$(1))/spares_used.txt)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
 

@@ -14,19 +14,22 @@ def = "build/flow/$meco_stage/dab_engine.def"
 gds = "build/flow/$meco_stage/dab_engine.gds"
 
 [[mode]]
-name = "dab_engine-900m"
+name = "func"
 sdc = ["constraints/dab_engine_func.sdc"]
 vars = { CORE_PERIOD_PS = "1111.1" }
 
 [[mode]]
-name = "dab_engine-900m"
+name = "shift"
 sdc = ["constraints/dab_engine_shift.sdc"]
 
 [frozen]
 start = "build/flow/15_spare/dab_engine.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = []
-reason = "a metal-only change: every cell, fill included, stays as the 900s layout has it; the spare flops that it uses become sinks of the clock trees"
+# the three spare flops that the change uses, under their spare names and the names that synthesis
+# of the twice-patched rtl gives the registers they become
+except = ["spare_052_flop_1", "spare_076_flop_1", "spare_076_flop_0", "u_drain.draining$_DFF_P_",
+    "u_regs.u_drain_sync.meta$_DFF_P_", "u_regs.u_drain_sync.q$_DFF_P_"]
+reason = "a metal-only change: every cell, fill included, keeps its master and place as the 900s layout has it; the three spare flops that it uses are renamed in place to their registers' names, so that the equivalence proof pairs them, and become sinks of an ungated leaf of their clock tree"
 
 [[goal]]
 figure = "period_ns"
