@@ -665,6 +665,211 @@ hold repair of their own, and is judged by the 900f configuration's slack
 check, as the timing ECO's rounds are. The 4% goal of that configuration
 counts both ECOs against the 870 MHz instances.
 
+Spare cells
+-----------
+
+The stage ``15_spare`` (``flow/spare.tcl``, ``make spare``) adds clusters of
+spare cells to the routed 900f layout, so that a later change can be made in
+the metal layers alone. Every existing cell keeps its name, master and place,
+and the scan chains and the clock tree stay as they are.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Use
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1
+     - A new register, on the design's own flop master
+   * - ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``
+     - NAND2x1, NOR2x1
+     - Any small function, as a tree of either
+   * - ``inv_0``, ``inv_1``
+     - INVx1
+     - A change of polarity, of a flop's QN among others
+   * - ``buf_0``, ``buf_1``
+     - BUFx6f
+     - A repeater on a rewired net that runs far, or hold delay
+   * - ``aoi``, ``oai``
+     - AOI22x1, OAI22x1
+     - A two-way select or a gated term in one cell
+   * - ``xor``
+     - XOR2x1
+     - A comparison or a conditional inversion, which takes four NAND2
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - The cluster's two tie nets
+
+Every master is RVT, and the gates take the x1 size, the smallest that
+synthesis uses. The buffer is BUFx6f because a rewired net may have to cross
+a lane. At SS and a 20 ps input slew it rises in 49 ps into 23 fF, the load
+of a 130 um wire on M4 or M5 at the flow's repeater distance, against 62 ps
+for BUFx4f, for 1.12 fF of input.
+
+Cluster ``k`` is named by three digits, counted from the bottom grid row and
+west to east. Its cells are ``spare_<k>_<cell>`` with the names of the table,
+and its tie nets are ``spare_<k>_lo`` and ``spare_<k>_hi``. Other scripts
+find the spares by these names. Every input is on one of the two tie nets,
+and every output is left open. A flop has CLK, D, SI and SE on the low net,
+so it is never clocked, is no sink of a clock tree and is in no chain. A gate
+input waits at the level that lets a single rewired input through: both
+NAND2 inputs high, the NOR2, XOR2, inverter and buffer inputs low, the
+AOI22's A pins high and B pins low (a NAND2 of its A pins), and the OAI22's A
+pins low and B pins high (a NOR2 of its A pins). Every spare and tie cell and
+both tie nets carry dont_touch, so that repair in a later stage neither
+resizes, removes nor buffers them.
+
+The clusters must put every register of the design (17,393 flops) within
+20 um Manhattan of one, measured from the register's center to the mean of
+the cluster's cell centers. The standard-cell area is the band of full rows
+above the macro columns, 26 um tall, and six stretches between the columns
+below it: the register file's column (4.00 um of rows), the four lane
+channels (19.87 um each) and the center (170.96 um). A column of clusters
+``q`` apart at the middle of a stretch of width ``w`` reaches
+``w/2 + q/2``. A staggered grid, whose rows lie ``q`` apart with alternate
+rows offset by half the pitch ``p``, reaches ``(q + p/2) / 2``, where a
+square grid reaches its full pitch. The grid is laid out for 19 um, and the
+last micron is kept for the spread of a cluster's cells about its point.
+
+The channels bound ``q`` to 2 x 19 - 19.87 = 18.13 um. Below the band, six
+rows 15.51 um apart start at the core's bottom edge, and the last stops half
+a spacing short of the band, so that a channel's top cluster reaches the
+band too. The band has three rows 12.96 um apart, at its bottom row, its
+middle and its top row. The pitch may then be up to 2 (38 - 15.51) = 45.0 um,
+and nine pitches over the core width give 44.48 um. A stretch up to 22.49 um
+wide (38 - 15.51) takes one cluster a row at its middle. In a wider one, a
+row whose last point falls more than half a pitch short of an end gets a
+cluster at that end.
+
+.. list-table:: Spare clusters of the 900f layout (``spares.rpt``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clusters
+     - 86 (29 in the band, 27 in the center, 24 in the channels, 6 in the
+       register file's column)
+   * - Cells
+     - 1,290, which is 1.47% of the 87,911 standard cells
+   * - Area
+     - 173.0 um2 of the 18,765 um2 of rows free before the stage (0.9%)
+   * - Reach at the grid points, expected
+     - 18.87 um
+   * - Reach to a cluster, measured
+     - 19.33 um (``u_query_in.beat_data[100]``)
+   * - Extent of a cluster
+     - At most 5.1 um wide and 5.7 um tall, the tallest in the register
+       file's column
+
+An open area of the same 32,195 um2 of rows would need about 45 clusters,
+each reaching a diamond of 722 um2, and the narrow stretches take most of
+the difference. The reach to the nearest spare cell of each kind is
+reported too, since a change may need more cells of one kind than a
+cluster holds.
+
+.. list-table:: Reach to the nearest spare cell of each kind
+   :header-rows: 1
+
+   * - Kind
+     - Reach (um)
+     - Kind
+     - Reach (um)
+   * - Flop
+     - 19.87
+     - Buffer
+     - 20.17
+   * - NAND2
+     - 20.44
+     - AOI22
+     - 20.17
+   * - NOR2
+     - 20.49
+     - OAI22
+     - 21.90
+   * - Inverter
+     - 19.28
+     - XOR2
+     - 20.06
+
+The stage reads the ECO's database, removes the fill and locks every placed
+cell. Each cell of a cluster, widest first so that the flops sit nearest the
+point, goes on the free sites nearest its grid point, within ten rows either
+side and 8 um, and the search widens to forty rows where the rows are full,
+as in the register file's column. ``detailed_placement`` then moves no cell,
+``check_placement`` passes, and only the tie nets are routed, incrementally
+and with the ECO stages' router options. The fill is put back with the fill
+stage's cells, and the router's DRC check must find no violation. The stage
+stops when a register lies beyond the reach of every cluster, and ``make
+spare-bad``, which forces an 80 um pitch (28.0 um), passes only when it does.
+The stage takes under a minute. The sign-off command's slack
+check on its layout gives +25.4 ps of setup and +15.3 ps of hold slack, as
+on the 900f layout, and the flow's own setup slack at SS moves from 12.8 to
+12.3 ps. ``make spare-picture`` draws the clusters over the 900f layout.
+
+.. image:: layout_900s_spares.png
+
+Metal-only change
+-----------------
+
+The 900m revision of release 1.2 is a metal-only change on the 900s layout:
+``ID`` reads 0x0DAB0003, and ``STATUS`` bit 3 shows ``DRAINING``. Its RTL and
+testbench changes are a second patch, ``eco/900m.patch``, which make applies
+after ``eco/900f.patch`` to a fresh copy under ``build/meco``. The copy is
+synthesized whole for the sign-off command's equivalence check, and the
+layout change is the stage ``16_meco`` (``flow/meco.tcl``, ``make meco``) on
+the 900s database.
+
+No register of the drain unit spans a whole drain: its read state falls when
+the last read is issued, while up to nine beats can still wait in the drain
+buffer and the output register. The patch therefore adds a core register
+that holds the OR of the drain's busy state and ``s_drn_valid``, cleared by
+the core reset, and a two-flop synchronizer into the APB domain that no
+reset clears, as the core-busy synchronizer is not.
+
+The netlist change was derived by hand from the patch and is written out in
+``flow/meco_edit.tcl``. It uses only spares, each the nearest unused one of
+its kind to the logic that it serves, and it changes only connections:
+
+- The drain register's data is the drain's busy state (read state and the
+  four outstanding-count bits) or the output register's valid, ANDed with
+  the inverted core reset. Two NAND2, one NOR2, a third NAND2, an inverter
+  and an AOI22 beside the read sequencer compute it, and a spare buffer
+  carries the valid flop's inverted output from the south edge.
+- The register's output crosses to the register file through an inverter
+  and spare buffers, no stretch longer than 100 um, below the 130 um
+  repeater distance derived under "Floorplan".
+- The synchronizer's two flops and an inverter between them sit beside the
+  ``STATUS`` read logic. A NOR2, an AOI22 and an inverter put the
+  synchronized state into bit 3 of the read data register at the start of a
+  ``STATUS`` read, from the start-of-read net of the 900f change and the
+  status decode of release 1.0.
+- The identifier's bit 0 is no longer masked on an ``ID`` read: the mask
+  input of the 900f change's gate moves to the tie-high net of the nearest
+  cluster.
+
+Each spare that the change uses leaves ``dont_touch`` first, because the
+database refuses to connect a pin of a ``dont_touch`` instance. Its inputs
+leave their tie nets for the signals above. Each used spare flop is hung on
+the ungated leaf of its domain's clock tree nearest to it, takes the name
+that synthesis of the twice-patched copy gives its register, so that the
+equivalence proof pairs the two, and is stitched into a chain of its
+domain: the drain register into one of the shortest core chains, which
+keeps them within one flop of each other, and the synchronizer's two flops
+as neighbouring links of chain 0, so that no chain ends on a first stage.
+The stage writes its own chain report, which the revision's scan check
+reads, the list of changed connections and the map of the spares that it
+leaves free.
+
+Only the nets whose pins changed are routed again, and the stage fails on
+a router DRC violation or on any instance, fill and taps included, that it
+added, removed, moved or resized. Rounds would repair by rewiring spares
+at the timing ECO's margins, judged by the 900m configuration's slack
+check; the first round met them, so none is scripted. The configuration's
+frozen table starts from the 900s layout and keeps the base layers, with
+the three renamed flops under both names, so the instance share of all
+ECOs together is the 900s figure.
+
 RTL freeze
 ----------
 
