@@ -128,7 +128,7 @@ set report [open $stage_dir/spares_unused.rpt w]
 puts $report "# instance master x_um y_um"
 set unused 0
 foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [lsearch -exact $used [$inst getName]] >= 0} continue
+    if {![string match spare_* [$inst getName]] || [lsearch -exact $taken $inst] >= 0} continue
     lassign [$inst getLocation] x y
     puts $report [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
         [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]

@@ -6,6 +6,7 @@
 set block [ord::get_db_block]
 set changes {}
 set used {}
+set taken {}
 set renamed {}
 set touched {}
 
@@ -47,7 +48,7 @@ proc spare {kind x y} {
     set best NULL
     set distance 0
     foreach inst [dict get $::spares $kind] {
-        if {[lsearch -exact $::used [$inst getName]] >= 0} continue
+        if {[lsearch -exact $::taken $inst] >= 0} continue
         lassign [centre $inst] cx cy
         set d [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$best eq "NULL" || $d < $distance} {
@@ -57,6 +58,7 @@ proc spare {kind x y} {
     }
     if {$best eq "NULL"} { error "no unused spare $kind" }
     $best setDoNotTouch 0
+    lappend ::taken $best
     lappend ::used [$best getName]
     return $best
 }
@@ -199,7 +201,6 @@ proc register {name point port} {
     set flop [spare flop {*}$point]
     lappend ::renamed [$flop getName] $name
     $flop rename $name
-    lappend ::used $name
     connect $flop CLK [ungated_leaf $port $point]
     return $flop
 }

@@ -249,6 +249,7 @@ own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
 # each own check seen to fail on its bad input
 own-checks-bad:
 	$(MAKE) --no-print-directory scan-sim-bad spare-checks-bad reset-sim-bad slvt-share-bad floorplan-check-bad \
-	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad feco-bench-bad feco-equiv-bad
+	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad feco-bench-bad feco-equiv-bad \
+	    spare-bad meco-bench-bad meco-equiv-bad
 
 .DEFAULT_GOAL := $(checks_goal)
