@@ -24,10 +24,11 @@ sdc = ["constraints/dab_engine_shift.sdc"]
 [frozen]
 start = "build/flow/12_final/dab_engine.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-# the functional ECO's exceptions, as in the 900f revision
+# the functional ECO's exceptions, as in the 900f revision, and the spare flops, which the clock tree
+# check counts as added flops although their clock pins are tied low
 except = ["u_regs.count_index*", "u_regs._2136_", "u_regs._2138_", "u_regs._2140_", "hold16367", "hold16400",
-    "u_regs.count_clear$_DFFE_PP_"]
-reason = "the 900f changes stand as in that revision (index flops renamed in place, their old data logic removed, the clear flag a new sink of the apb clock tree); the spares are added in free sites with every other cell in place, and their flops are no sinks of any tree"
+    "u_regs.count_clear$_DFFE_PP_", "spare_*_flop_*"]
+reason = "the 900f changes stand as in that revision (index flops renamed in place, their old data logic removed, the clear flag a new sink of the apb clock tree); the spares are added in free sites with every other cell in place, and the 172 spare flops have their clock pins on tie-low nets, so they are no sinks of any tree"
 
 [[goal]]
 figure = "period_ns"
