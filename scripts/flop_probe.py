@@ -6,7 +6,8 @@ usage: flop_probe.py NETLIST PROBE
 The probe, module gate_flop_probe, is simulated as a second top beside the
 testbench. It counts the flops whose output is unknown before the first clock
 edge, once s_val_ready has first risen after the core reset, and at the end,
-and names a few that are still unknown at the end.
+and names a few that are still unknown at the end. Unused spare flops (named
+spare_*, their clock on a tie cell's net) are never clocked and are left out.
 """
 import re
 import sys
@@ -18,6 +19,13 @@ text = open(netlist).read()
 flops = re.findall(r"^\s*((?:SDF|DFF)\w*_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(", text, re.M)
 if not flops:
     sys.exit(f"flop_probe: no flops in {netlist}")
+
+# unused spares
+tie_nets = set(re.findall(r"^\s*TIE(?:LO|HI)\w*\s+\S+\s*\(\s*\.[LH]\(([^)\s]+)\s*\)", text, re.M))
+clocks = dict(re.findall(r"^\s*SDF\w*\s+(spare_\w+)\s*\((?:[^;]*?)\.CLK\(([^)\s]+)\s*\)", text, re.M))
+spares = {name for name, clock in clocks.items() if clock in tie_nets}
+flops = [(cell, name) for cell, name in flops if name not in spares]
+print(f"flop_probe: {len(spares)} unused spare flops left out")
 
 
 def output_pin(cell):
