@@ -55,3 +55,41 @@ dab_engine-900f,setup_slack_ns,0.025401
 dab_engine-900f,synth_cells,73101
 dab_engine-900f,timed_endpoints,72416
 dab_engine-900f,wire_length_um,640863
+dab_engine-900m,bench_cycles,34925
+dab_engine-900m,bench_drain_cycles_max,1023
+dab_engine-900m,bench_sample_rate_pct,99.67
+dab_engine-900m,bench_single_drain_cycles_max,1023
+dab_engine-900m,bench_single_sample_rate_pct,99.65
+dab_engine-900m,cell_area_um2,13371.9
+dab_engine-900m,core_area_um2,44643.7
+dab_engine-900m,die_area_um2,46873.6
+dab_engine-900m,eco_share_pct,0.00682508
+dab_engine-900m,excepted_endpoints,2472
+dab_engine-900m,exceptions,12
+dab_engine-900m,hold_slack_ns,0.015276
+dab_engine-900m,max_delays_ns,11.1111
+dab_engine-900m,period_ns,1.1111
+dab_engine-900m,power_mw,114.007
+dab_engine-900m,setup_slack_ns,0.025396
+dab_engine-900m,synth_cells,73104
+dab_engine-900m,timed_endpoints,72428
+dab_engine-900m,wire_length_um,642383
+dab_engine-900s,bench_cycles,34925
+dab_engine-900s,bench_drain_cycles_max,1023
+dab_engine-900s,bench_sample_rate_pct,99.67
+dab_engine-900s,bench_single_drain_cycles_max,1023
+dab_engine-900s,bench_single_sample_rate_pct,99.65
+dab_engine-900s,cell_area_um2,13371.9
+dab_engine-900s,core_area_um2,44643.7
+dab_engine-900s,die_area_um2,46873.6
+dab_engine-900s,eco_share_pct,1.97036
+dab_engine-900s,excepted_endpoints,2468
+dab_engine-900s,exceptions,12
+dab_engine-900s,hold_slack_ns,0.015275
+dab_engine-900s,max_delays_ns,11.1111
+dab_engine-900s,period_ns,1.1111
+dab_engine-900s,power_mw,114.005
+dab_engine-900s,setup_slack_ns,0.025396
+dab_engine-900s,synth_cells,73101
+dab_engine-900s,timed_endpoints,72416
+dab_engine-900s,wire_length_um,641934
