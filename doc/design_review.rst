@@ -179,7 +179,8 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        still fail on a clocked scan flop on no chain.
      - ``make own-checks`` on 15_spare and 16_meco, and ``make
        spare-checks-bad``: a spare flop with its clock connected but not
-       stitched, and a tied flop without the prefix, each fail both checks.
+       stitched, and a tied flop without the prefix, each fail both checks
+       (runs ``f02``, ``f03``).
    * - S2
      - high
      - ``DRAINING`` taken from one drain register falls when the last read
@@ -192,7 +193,8 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        ``s_drn_valid``, and only its output crosses.
      - The 900m bench with ``s_drn_ready`` held at 0 before the last beat,
        ``STATUS`` read there and ``DRAINS`` read after ``DRAINING`` falls;
-       ``make meco-bench-bad`` fails a copy that takes the read state alone.
+       ``make meco-bench-bad`` fails a copy that takes the read state alone
+       (run ``b02``).
    * - S3
      - low
      - A reset ``DRAINING`` synchronizer reads 0 in the first two accesses
@@ -201,7 +203,7 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - The synchronizer is not reset, as the core-busy synchronizer is not.
      - The 900m bench: an APB reset during a drain and a ``STATUS`` read in
        the first cycle after it ends; ``make meco-bench-bad`` fails a copy
-       whose synchronizer the APB reset clears.
+       whose synchronizer the APB reset clears (run ``b02``).
    * - S4
      - low
      - Spares are ``dont_touch``, and the database refuses to connect or
@@ -209,7 +211,10 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        at its first rewire.
      - The stage clears ``dont_touch`` on each spare that it uses and keeps
        it on the rest.
-     - The 16_meco stage log and its list of used spares.
+     - The 16_meco stage log and its list of used spares; the database
+       first refused the change (ODB-0372) on a tie net, which carries
+       ``dont_touch`` as well, and the stage now releases each tie net that
+       it changes (run ``f03``).
    * - S5
      - low
      - The functional ECO's proof found no register relation while renamed
@@ -219,14 +224,17 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        of the twice-patched copy gives the new registers, and the 900m
        frozen table's except list names both.
      - ``make meco-equiv`` (the equivalence tool on the 900m netlist against
-       the twice-patched RTL) and the 900m sign-off equivalence check.
+       the twice-patched RTL, 18 s) and the 900m sign-off equivalence
+       check (runs ``f03``, ``s15``).
    * - S6
      - low
      - A square grid of 24 um pitch leaves the centre of each square 24 um
        (Manhattan) from a cluster, and a metal-only fix cannot add a buffer
        beside a driver.
      - A staggered grid that brings every register within 20 um.
-     - The reach figures of the 15_spare stage's spare report.
+     - The reach figures of the 15_spare stage's spare report: 19.33 um to a
+       cluster (run ``f02``); ``make spare-bad`` stops the stage on a grid
+       too coarse.
    * - S7
      - low
      - A core reset during a drain changes ``CORE_RESET`` and ``DRAINING``
@@ -236,4 +244,4 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        APB cycles after ``DRAINING`` falls before it takes ``CORE_RESET`` at
        0 as final.
      - Interface text; the 900m bench accepts either value of the other bit
-       in that window of a core reset mid-drain.
+       in that window of a core reset mid-drain (run ``b02``).

@@ -9,14 +9,19 @@ Ports, beats and registers are specified in the interface document.
 Revisions
 ---------
 
-Three revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
+Five revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
 revisions, and the cluster takes the one of its speed bin. Release 1.1 adds
 the 900f revision, the 900 MHz revision with the read-and-clear counters
-(``COUNTER_RC``) made by a functional ECO on its layout. All three have the
-same outline, pins, macro placement and clock tree, which the 900 MHz and
-900f sign-off configurations check against the 870 MHz layout (their
-``[frozen]`` tables). The 870 MHz and 900 MHz revisions have the same
-netlist function. Software tells the revisions apart by ``ID``.
+(``COUNTER_RC``) made by a functional ECO on its layout. Release 1.2 adds
+the 900s revision, the 900f layout with spare cells in its base layers, and
+the 900m revision, a metal-only change on the 900s layout that adds
+``DRAINING`` to ``STATUS`` with those spares alone. All five have the same
+outline, pins, macro placement and clock tree, which the sign-off
+configurations of the four later revisions check (their ``[frozen]``
+tables: against the 870 MHz layout, and for 900m against the 900s layout
+with its base layers kept). The 870 MHz and 900 MHz revisions have the same
+netlist function, and so have 900f and 900s. Software tells the revisions
+apart by ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +50,20 @@ netlist function. Software tells the revisions apart by ``ID``.
        clear flag's flop among them) and 20 buffers added, the counter
        index's three flops renamed in place and 5 cells removed (0.47% of
        the 870 MHz instances over both ECOs)
+   * - 900s
+     - 0x0DAB0002
+     - 1,111.1 ps
+     - ``build/flow/15_spare``
+     - The 900f layout with 86 clusters of spare cells (1,290 cells, every
+       register within 19.33 um of a cluster) in free sites, their inputs
+       tied; 1.96% of the 870 MHz instances over the three base-layer ECOs
+   * - 900m
+     - 0x0DAB0003
+     - 1,111.1 ps
+     - ``build/flow/16_meco``
+     - The 900s base layers unchanged; 17 spares connected (59 pin
+       connections changed), three spare flops renamed in place as the
+       ``DRAINING`` register and its synchronizer
 
 Hand-off views
 --------------
@@ -54,13 +73,22 @@ Hand-off views
 its views (``build/flow/views``), ``build/handoff/900`` from the ECO layout
 (``build/flow/13_eco``) and its views (``build/flow/views_900``), and
 ``build/handoff/900f`` from the functional ECO's layout
-(``build/flow/14_feco``) and its views (``build/flow/views_900f``). The
+(``build/flow/14_feco``) and its views (``build/flow/views_900f``),
+``build/handoff/900s`` from the spare stage's layout
+(``build/flow/15_spare``, views in ``build/flow/views_900s``) and
+``build/handoff/900m`` from the metal-only change's layout
+(``build/flow/16_meco``, views in ``build/flow/views_900m``). The
 folders hold the same files. The 900 MHz folder also holds the ECO in
 ``eco/``: the round script (``eco.tcl``), its repair step
 (``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). The 900f
 folder holds its own in ``eco/``: the RTL patch (``900f.patch``), the round
 script (``feco.tcl``), the netlist change (``feco_edit.tcl``), the repair
-step and the log of its rounds. A folder is
+step and the log of its rounds. The 900s folder holds in ``eco/`` the spare
+stage's script (``spare.tcl``) and the 900f patch, and the 900m folder the
+stage's script (``meco.tcl``), the netlist change (``meco_edit.tcl``), the
+log of its rounds, the list of every connection that it changed
+(``connections.rpt``) and both patches. Both hold the spare map (see
+"Spare cells"). A folder is
 rebuilt from a checkout with ``make handoff``, which builds every stage that
 it needs first.
 
@@ -189,8 +217,9 @@ Pin orders
 
 The floorplan script places every pin; its lists are the pin orders. The
 floorplan's pin report gives each revision's pin order file,
-``doc/pin_order_870.csv``, ``doc/pin_order_900.csv`` and
-``doc/pin_order_900f.csv``, with each pin's
+``doc/pin_order_870.csv``, ``doc/pin_order_900.csv``,
+``doc/pin_order_900f.csv``, ``doc/pin_order_900s.csv`` and
+``doc/pin_order_900m.csv``, with each pin's
 edge, position along the edge, direction, layer and center in um.
 ``make pin-order`` writes them again and checks every pin against the
 revision's DEF, and ``make handoff`` refuses a file that the report no
@@ -227,6 +256,30 @@ longer gives.
 
 The north and south orders mirror each other, so the attention unit and the
 L2 slice can run straight wires across the abutment.
+
+Spare cells
+-----------
+
+The 900s and 900m folders hold ``spare_map.txt``, the spare cells that the
+layout leaves free for a later metal-only change, one a line with its
+master, the lower left corner of its place in um and its orientation. The
+900s map lists all 1,290 cells of the 86 clusters, and the 900m map the
+1,273 that its change left (14 gates and 3 flops used; the tie cells stay).
+A cluster ``k`` is ``spare_<k>_*``, with two scan flops (SDFHx1), two NAND2,
+two NOR2, two inverters, two BUFx6f, an AOI22, an OAI22, an XOR2 and the
+tie cells that drive its tie nets ``spare_<k>_lo`` and ``spare_<k>_hi``.
+Every register lies within 20 um of a cluster.
+
+Every spare, tie cell and tie net is ``dont_touch``, so that no repair of a
+later stage takes them. A metal-only change clears ``dont_touch`` on the
+spares and tie nets that it uses, moves their inputs from the tie nets to
+its signals, and hangs a used flop on an ungated leaf of its domain's clock
+tree and into a scan chain of that domain, with a chain report of its own,
+as ``eco/meco_edit.tcl`` and ``eco/meco.tcl`` of the 900m folder do. The
+spare flops have CLK, D, SI and SE on the tie-low net, so they are no
+sinks of a clock tree and are in no chain. A gate's inputs wait at the
+level that passes one rewired input (NAND2 high; NOR2, XOR2, inverter and
+buffer low; AOI22 A high and B low; OAI22 A low and B high).
 
 What the cluster provides
 -------------------------
@@ -268,24 +321,36 @@ command's figure at that power, fed from the M8 straps.
      - 870 MHz (run ``s09``)
      - 900 MHz (run ``s08``)
      - 900f (run ``s12``)
+     - 900s (run ``s15``)
+     - 900m (run ``s15``)
    * - Power per engine (estimate)
      - 112.0 mW
+     - 114.0 mW
+     - 114.0 mW
      - 114.0 mW
      - 114.0 mW
    * - of which SRAMs (estimate)
      - 77.0 mW
      - 77.9 mW
      - 77.9 mW
+     - 77.9 mW
+     - 77.9 mW
    * - Power of 48 engines (estimate)
      - 5.38 W
+     - 5.47 W
+     - 5.47 W
      - 5.47 W
      - 5.47 W
    * - Static drop in the block
      - 1.28% (8.9 mV)
      - 1.32% (9.2 mV)
      - 1.32% (9.2 mV)
+     - 1.32% (9.2 mV)
+     - 1.32% (9.2 mV)
    * - Left to the cluster grid of the 2% limit
      - 0.72% (5.1 mV)
+     - 0.68% (4.8 mV)
+     - 0.68% (4.8 mV)
      - 0.68% (4.8 mV)
      - 0.68% (4.8 mV)
 
@@ -303,7 +368,9 @@ so the drops in the table rest on 112.0 and 114.0 mW in all, 77.0 and
 77.9 mW of them in the SRAMs. The 900f revision's figures are those of the
 900 MHz revision to within 0.01 mW: its 394 new cells are control logic
 that switches only on register accesses, and the workload reads no
-``COUNTER_RC``.
+``COUNTER_RC``. The 900s and 900m figures are the same to within
+0.01 mW and 0.01 mV: the 1,290 spare cells never switch, and the 900m
+change adds activity only in the drain register and on ``STATUS`` reads.
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no
