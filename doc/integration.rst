@@ -279,7 +279,10 @@ as ``eco/meco_edit.tcl`` and ``eco/meco.tcl`` of the 900m folder do. The
 spare flops have CLK, D, SI and SE on the tie-low net, so they are no
 sinks of a clock tree and are in no chain. A gate's inputs wait at the
 level that passes one rewired input (NAND2 high; NOR2, XOR2, inverter and
-buffer low; AOI22 A high and B low; OAI22 A low and B high).
+buffer low; AOI22 A high and B low; OAI22 A low and B high). A timer lists
+the unused spare flops as unclocked registers (172 in 900s and 169 in 900m,
+the first lines of its ``check_setup``), which is expected; they start no
+path and end none.
 
 What the cluster provides
 -------------------------
