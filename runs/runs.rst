@@ -92,6 +92,26 @@ and the sign-off command's output for each sign-off run in
      - 0
      - 86,621
      - 13,198.9
+   * - ``f02``
+     - patched copy, 900s (the 900f RTL)
+     - spare cells, 900s (86 clusters)
+     - +12.3
+     - 0
+     - +15.3
+     - --
+     - 0
+     - 87,911
+     - 13,371.9
+   * - ``f03``
+     - twice-patched copy, 900m (``eco/900m.patch``)
+     - metal-only change, 900m (1 round, 17 spares)
+     - +12.3
+     - 0
+     - +15.3
+     - --
+     - 0
+     - 87,911
+     - 13,371.9
 
 Sign-off runs
 -------------
@@ -99,7 +119,7 @@ Sign-off runs
 Each is a whole run of the sign-off command on a routed GDS. Partial runs
 that decided something (``e01``, ``e02``, ``m01``) are in their own
 records, and so are the runs of the project's own checks (``g01``,
-``h01``, ``h02``, ``h03``) and of the 900f bench (``b01``).
+``h01`` to ``h04``) and of the 900f and 900m benches (``b01``, ``b02``).
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +214,21 @@ records, and so are the runs of the project's own checks (``g01``,
      - --
      - +25.4
      - +15.3
+   * - ``s15``
+     - ``f02`` and ``f03``, 900s and 900m, ``--record`` (a first 900s run failed frozen on the spare flops and the record)
+     - PASS, PASS
+     - --
+     - +25.4, +25.4
+     - +15.3, +15.3
+   * - ``s16``
+     - ``make signoff``, five revisions, clean checkout of ``90a1c44`` (release 1.2)
+     - PASS, PASS, PASS, PASS, PASS
+     - --
+     - +49.2, +25.4, +25.4, +25.4, +25.4
+     - +15.3, +15.3, +15.3, +15.3, +15.3
+   * - ``s17``
+     - ``f02`` and ``f03``, 900s and 900m, ``--release`` at ``90a1c44``
+     - PASS, PASS
+     - --
+     - +25.4, +25.4
+     - +15.3, +15.3

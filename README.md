@@ -30,9 +30,9 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.2, commit `be22fc4`.** All five revisions are signed
+**Status: release 1.2, commit `90a1c44`.** All five revisions are signed
 off. `make signoff` in a fresh clone of that commit with an empty build
-folder rebuilt every layout and gave SIGNOFF PASS for the 870 MHz revision
+folder rebuilt every layout in 94 minutes and gave SIGNOFF PASS for the 870 MHz revision
 (`build/flow/12_final`), the 900 MHz revision (`build/flow/13_eco`), the
 900f revision (`build/flow/14_feco`), the 900s revision
 (`build/flow/15_spare`) and the 900m revision (`build/flow/16_meco`), with
@@ -65,7 +65,7 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures from the release 1.2 run `s16` (commit `be22fc4`), which repeats release 1.1's `s13` for the 870 MHz, 900 MHz and 900f revisions and `s15` for the 900s and 900m revisions.
+Figures from the release 1.2 run `s16` (commit `90a1c44`), which repeats release 1.1's `s13` for the 870 MHz, 900 MHz and 900f revisions and `s15` for the 900s and 900m revisions.
 
 | Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision |
 |---|---|---|---|---|---|---|
@@ -145,7 +145,8 @@ constraint, macro and supply checks, the equivalence proof of that netlist
 against the RTL, the early sign-off run on the placed design, and the
 floorplan and scan check. The same checks on the 900f revision's patched
 copy run in `make signoff`, which keeps continuous integration within
-about 20 minutes.
+about 20 minutes (905 s in a fresh clone at the release 1.2 commit, run
+`s16`).
 
 ## Tools
 
