@@ -121,6 +121,22 @@ Their figures are those of ``s16``: +25.4 ps of setup at SS and +15.3 ps
 of hold at FF on both, 114.005 mW and 114.007 mW, and a static drop of
 1.32% on both.
 
+In the same clone, after ``s17``, the checks that ``make signoff`` does
+not run were repeated at the release commit. A first try started three
+``make`` calls at once in the one build folder: two of them stopped at
+once, in 0 s, because another call was rewriting the same stage's input
+checksum file (``inputs.sha256.new``), and the third, ``make
+meco-bench-bad``, passed in 4 s. The stage checksums are not safe against
+two ``make`` calls in one build folder (one call with ``-j`` is). The
+checks were then run one call after the other, each exiting 0: ``make -j5 handoff`` (668 s; five folders, the 900m manifest
+with 22 files, "commit 90a1c4440b1e, tree clean"), ``make handoff-check``
+(18 s, every view of the five folders reads back), ``make
+handoff-check-bad`` (52 s) and ``make own-checks-bad`` (192 s), in which
+every own check fails on its bad input, ``spare-checks-bad``,
+``spare-bad`` (a register 28.01 um from the nearest cluster on an 80 um
+grid), ``meco-bench-bad`` (six runs of the three wrong patches, each
+stopped by its error) and ``meco-equiv-bad`` (NOT-EQUIVALENT) among them.
+
 Continuous integration (``.ci/run`` in a fresh clone of the same commit
 with an empty HOME) passed in 905 s: the bench of release 1.0 in 352 s, the
 twice-patched copy's in 344 s, the flow checks in 19 s, the equivalence
