@@ -148,6 +148,10 @@ copy run in `make signoff`, which keeps continuous integration within
 about 20 minutes (905 s in a fresh clone at the release 1.2 commit, run
 `s16`).
 
+Run one `make` call at a time in a build folder (one call with `-j` is
+safe): two calls side by side rewrite the same stage's input checksum file,
+and one of them stops (seen in run `s16`).
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
