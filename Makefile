@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 DESIGN := dab_engine
-FLOW := build/flow
+# stage databases; the 1 GHz grade's sub-make names its own folder (scripts/grade.mk)
+FLOW ?= build/flow
 CHANNELS_PER_CYCLE ?= 1
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
@@ -28,6 +29,13 @@ MECO_SRC := $(MECO)/src
 MECO_CONFIG := signoff/$(DESIGN)_900m.toml
 MECO_RTL := $(addprefix $(MECO_SRC)/,$(RTL))
 MECO_BENCH := $(MECO_SRC)/tb/dab_tb.sv
+
+# the sources that the first stage synthesizes, and settings of a revision that its stages' input
+# digests carry: release 1.0's sources and none for the released stages, which the grade's
+# sub-make replaces (scripts/grade.mk)
+SYNTH_RTL := $(RTL)
+REVISION_SETTINGS :=
+include scripts/grade_settings.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
@@ -72,12 +80,13 @@ ci-flow: flow-check
 # is rewritten only when it differs, so its date moves with the content alone
 $(FLOW)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(SETTINGS_$*)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "$(SETTINGS_$*)$(REVISION_SETTINGS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SETTINGS_1_synth := CHANNELS_PER_CYCLE=$(CHANNELS_PER_CYCLE)
 SETTINGS_1_synth_cpc2 := CHANNELS_PER_CYCLE=2
-$(FLOW)/1_synth/inputs.sha256 $(FLOW)/1_synth_cpc2/inputs.sha256: tools/synth.tcl $(RTL) $(FUNC_SDC)
+$(FLOW)/1_synth/inputs.sha256: tools/synth.tcl $(SYNTH_RTL) $(FUNC_SDC)
+$(FLOW)/1_synth_cpc2/inputs.sha256: tools/synth.tcl $(RTL) $(FUNC_SDC)
 $(FLOW)/2_floorplan/inputs.sha256: flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/1_synth/$(DESIGN).v
 $(FLOW)/3_pdn/inputs.sha256: flow/pdn.tcl flow/settings.tcl $(FLOW)/2_floorplan/$(DESIGN).odb
 $(FLOW)/4_scan_swap/inputs.sha256: flow/scan_swap.tcl flow/settings.tcl $(FLOW)/3_pdn/$(DESIGN).odb
@@ -91,10 +100,10 @@ $(FLOW)/10_detail_route/inputs.sha256: flow/detail_route.tcl $(TIMING) $(FLOW)/9
 $(FLOW)/11_fill/inputs.sha256: flow/fill.tcl flow/settings.tcl $(FLOW)/10_detail_route/$(DESIGN).odb
 $(FLOW)/12_final/inputs.sha256: flow/final.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/11_fill/$(DESIGN).odb
 $(FLOW)/13_eco/inputs.sha256: flow/eco.tcl tools/eco_steps.tcl flow/clock_report.tcl scripts/eco_rounds.py \
-	signoff/$(DESIGN)_900.toml $(TIMING) $(FLOW)/12_final/$(DESIGN).odb
+	$(ECO_CONFIG) $(TIMING) $(FLOW)/12_final/$(DESIGN).odb
 
 $(FLOW)/1_synth/$(DESIGN).v: $(FLOW)/1_synth/inputs.sha256
-	$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(RTL))
+	$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(SYNTH_RTL))
 
 $(FLOW)/1_synth_cpc2/$(DESIGN).v: $(FLOW)/1_synth_cpc2/inputs.sha256
 	$(call synthesis,$(@D),2,$(FUNC_SDC),$(RTL))
@@ -132,10 +141,12 @@ $(FLOW)/11_fill/$(DESIGN).odb: $(FLOW)/11_fill/inputs.sha256
 $(FLOW)/12_final/$(DESIGN).odb: $(FLOW)/12_final/inputs.sha256
 	$(call layout,$(@D)/log,flow/final.tcl)
 
-# ECO rounds until the sign-off command's slack at the 900 MHz period is met; each round repairs,
+# ECO rounds until the sign-off command's slack at the 900 MHz period (or a revision's own) is met; each round repairs,
 # routes, checks the router's DRC and is judged by the sign-off command's slack check alone
-ECO_ROUNDS := 3
-ECO_SIGNOFF := build/signoff/eco
+ECO_ROUNDS ?= 3
+ECO_CONFIG ?= signoff/$(DESIGN)_900.toml
+ECO_SIGNOFF ?= build/signoff/eco
+ECO_TABLE_OPTIONS ?=
 ECO_FILES := $(DESIGN).def $(DESIGN).v $(DESIGN).spef figures.rpt timing.rpt paths.rpt electrical.rpt clock.rpt drc.rpt
 $(FLOW)/13_eco/$(DESIGN).odb: $(FLOW)/13_eco/inputs.sha256
 	rm -rf $(@D)/round_* $(ECO_SIGNOFF)
@@ -144,12 +155,12 @@ $(FLOW)/13_eco/$(DESIGN).odb: $(FLOW)/13_eco/inputs.sha256
 	    echo "eco round $$round"; \
 	    mkdir -p $(@D)/round_$$round; \
 	    ECO_ROUND=$$round $(call layout,$(@D)/round_$$round/log,flow/eco.tcl); \
-	    signoff run signoff/$(DESIGN)_900.toml -D eco_stage=13_eco/round_$$round --only slack -j 4 \
+	    signoff run $(ECO_CONFIG) -D eco_stage=13_eco/round_$$round --only slack -j 4 \
 	        --out $(ECO_SIGNOFF)/round_$$round > $(ECO_SIGNOFF)/round_$$round.log 2>&1; \
-	    python3 scripts/eco_rounds.py $(@D) $(ECO_SIGNOFF) $(@D)/rounds.rpt; status=$$?; \
+	    python3 scripts/eco_rounds.py $(ECO_TABLE_OPTIONS) $(@D) $(ECO_SIGNOFF) $(@D)/rounds.rpt; status=$$?; \
 	    test $$status -eq 3 || break; \
 	done; \
-	test $$status -eq 0 || { echo "FAIL: the ECO rounds end without the sign-off slack at the 900 MHz period"; exit 1; }; \
+	test $$status -eq 0 || { echo "FAIL: the ECO rounds end without the sign-off slack at the revision's period"; exit 1; }; \
 	for file in $(ECO_FILES); do cp $(@D)/round_$$round/$$file $(@D)/ || exit 1; done; \
 	cp $(@D)/round_$$round/$(DESIGN).odb $@
 
@@ -176,7 +187,7 @@ $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 # every revision, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each
 # follows its inputs' content
-signoff: final eco feco spare meco
+signoff: final eco feco spare meco grade
 	@failed=""; \
 	$(MAKE) --no-print-directory feco-bench || failed="$$failed bench-900f"; \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off-870"; \
@@ -191,6 +202,9 @@ signoff: final eco feco spare meco
 	signoff run $(MECO_CONFIG) || failed="$$failed sign-off-900m"; \
 	$(MAKE) --no-print-directory own-checks STAGE=16_meco || failed="$$failed own-checks-900m"; \
 	$(MAKE) --no-print-directory meco-equiv || failed="$$failed equivalence-900m"; \
+	signoff run $(GRADE_CONFIG) || failed="$$failed sign-off-1000"; \
+	$(MAKE) --no-print-directory grade-checks || failed="$$failed own-checks-1000"; \
+	$(MAKE) --no-print-directory grade-equiv || failed="$$failed equivalence-1000"; \
 	$(MAKE) --no-print-directory cycles-check || failed="$$failed cycles"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
@@ -312,3 +326,4 @@ run-reports:
 include scripts/feco.mk
 include scripts/spare.mk
 include scripts/meco.mk
+include scripts/grade.mk

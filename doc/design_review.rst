@@ -6,7 +6,8 @@ area and pin counts against the floorplan, timing budgets, clock, reset and
 power plans, and the design's own hazards. A second pass added C1 to C3, and
 the read-and-clear change of the 900f revision (release 1.1) had its own
 review, which gave F1 to F4. The spare cells of the 900s revision and the
-metal-only change of the 900m revision (release 1.2) gave S1 to S7. Each
+metal-only change of the 900m revision (release 1.2) gave S1 to S7, and the
+1 GHz grade, revision 1000 (release 1.3), gave G1 to G4. Each
 row gives the failing case, its severity, the fix now in the plan or the
 interface document, and the testbench run or flow run that covers it. Runs
 named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
@@ -245,3 +246,53 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        0 as final.
      - Interface text; the 900m bench accepts either value of the other bit
        in that window of a core reset mid-drain (run ``b02``).
+   * - G1
+     - high
+     - The grade's plan counted the whole 373 ps insertion delay against the
+       south outputs and set a 320 ps tree budget. The SDC refers every port
+       delay to the registers' mean clock arrival, so the insertion cancels
+       on port paths. Cutting the tree would buy nothing on the ports, fight
+       the clock slew, and move every interface arc of the hand-off Liberty
+       against the released views that the cluster is balanced to.
+     - The released tree bars stay (400 ps mean insertion at SS; skew, port
+       registers and SRAM clock pins within 5% of the period, 50 ps at
+       1 GHz), no tree budget is cut, and useful skew or port offsets are
+       used only where a path report needs them (none did). The plan's
+       clock tree section no longer counts insertion against the ports. The
+       integration notes give the arcs' difference from the 900m views.
+     - The own clock tree check on the grade's layout (``make
+       grade-checks``), and the grade's hand-off Liberty compared with the
+       900m folder's (run ``k04``).
+   * - G2
+     - high
+     - A third patch that adds a stage to the scatter multipliers delays
+       every gradient write, so the drain starts later and the workload no
+       longer gives 34,925 cycles; the scatter loop cannot take a stage at
+       all.
+     - A patch is allowed only if it keeps every register's cycle behaviour
+       at the ports; the scatter loop has no RTL fallback. No patch was
+       needed: the layout closes every class at 1.0 ns.
+     - The cycle comparison (``make cycles-check``: 34,925 cycles on the
+       grade's RTL and netlist at 1.0 ns) and the equivalence proof of the
+       grade's netlist against the twice-patched RTL (``make grade-equiv``),
+       run ``k03``.
+   * - G3
+     - high
+     - A per-kind reach rule or 5%-of-1 ns tree bars written into the shared
+       spare stage and clock check would renumber the 900s clusters, so
+       that the 900m frozen table and metal change would name other cells,
+       and would judge the released trees by the new bars.
+     - The reach rule, the grid, the start, the period and the repair
+       margins are settings of each revision (``scripts/grade_settings.mk``);
+       the released stages read none of them. The tree bars follow each
+       revision's own period in the clock report.
+     - The released stages rebuilt after the change: 8_cts to 16_meco give
+       the same DEF as release 1.2 (run ``k01``), and ``make signoff`` with
+       all six revisions repeats the 900s and 900m figures (run ``s18``).
+   * - G4
+     - low
+     - The grade's plan put the east-west broadcast nets on M6 and M7, but
+       M7 is vertical in ASAP7.
+     - East-west runs on M6, vertical runs on M5 and M7.
+     - The layer report of the long nets (``scripts/net_layers.py``) in the
+       run record ``k01``.

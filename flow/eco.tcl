@@ -2,7 +2,8 @@ source flow/settings.tcl
 source tools/eco_steps.tcl
 
 # one ECO round at the 900 MHz period: the first on the routed 870 MHz layout, each later one on
-# the round before
+# the round before. A revision built at a period of its own (REVISION, set by its sub-make) keeps
+# that period for its rounds
 set round $::env(ECO_ROUND)
 set stage_dir $flow_dir/13_eco/round_$round
 file mkdir $stage_dir
@@ -12,7 +13,7 @@ if {$round == 1} {
     set start_dir $flow_dir/13_eco/round_[expr {$round - 1}]
 }
 
-set ::env(CORE_PERIOD_PS) 1111.1
+if {![info exists ::env(REVISION)]} { set ::env(CORE_PERIOD_PS) 1111.1 }
 read_db $start_dir/$design.odb
 source flow/timing.tcl
 set ::clock_tree_built 1

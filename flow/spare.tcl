@@ -1,13 +1,20 @@
 source flow/settings.tcl
 
-# SPARE_STAGE and SPARE_PITCH serve the bad case of the reach check
+# SPARE_STAGE and SPARE_PITCH serve the bad case of the reach check. The start, the period and the
+# reach rule are settings of each revision: the 900s spares go onto the 900f layout at 900 MHz, and a
+# revision of its own (REVISION, set by its sub-make) names its start in SPARE_START, keeps its period,
+# and may hold each kind of spare to a reach (SPARE_KIND_REACH) on a grid laid for a cluster reach
+# of SPARE_CLUSTER_REACH
 set stage spare
 if {[info exists ::env(SPARE_STAGE)]} { set stage $::env(SPARE_STAGE) }
 set stage_dir $flow_dir/15_$stage
 set start_dir $flow_dir/14_feco
+if {[info exists ::env(SPARE_START)]} { set start_dir $flow_dir/$::env(SPARE_START) }
+set chains_in $start_dir/chains.txt
+if {[info exists ::env(SPARE_CHAINS)]} { set chains_in $flow_dir/$::env(SPARE_CHAINS)/chains.txt }
 file mkdir $stage_dir
 
-set ::env(CORE_PERIOD_PS) 1111.1
+if {![info exists ::env(REVISION)]} { set ::env(CORE_PERIOD_PS) 1111.1 }
 read_db $start_dir/$design.odb
 source flow/timing.tcl
 set ::clock_tree_built 1
@@ -104,6 +111,9 @@ set top [expr {[lindex $lines end] + $half_row}]
 # A column at the middle of a stretch w wide with clusters q apart reaches w/2 + q/2, so the widest
 # channel bounds q, and a staggered lattice of pitch p reaches (q + p/2) / 2
 set spare_reach 20.0
+if {[info exists ::env(SPARE_CLUSTER_REACH)]} { set spare_reach $::env(SPARE_CLUSTER_REACH) }
+set kind_reach ""
+if {[info exists ::env(SPARE_KIND_REACH)]} { set kind_reach $::env(SPARE_KIND_REACH) }
 set grid_reach [expr {($spare_reach - 1.0) * $dbu}]
 set channel 0
 foreach y $lines {
@@ -342,15 +352,26 @@ foreach kind $kinds {
 puts $report ""
 puts $report [format "reach from the %d registers, Manhattan from cell center to the nearest, limit %.1f um to a cluster" \
     [llength $registers] $spare_reach]
+if {$kind_reach ne ""} {
+    puts $report [format "and %.1f um to the nearest spare of each kind" $kind_reach]
+}
 puts $report [format "%-8s %9s  %s" to reach_um register]
 lassign [reach $cluster_centers] cluster_reach farthest
 puts $report [format "%-8s %9.2f  %s" cluster $cluster_reach $farthest]
-foreach kind [lrange $kinds 0 end-2] {
-    puts $report [format "%-8s %9.2f  %s" $kind {*}[reach [dict get $centers $kind]]]
+# the ties join the table where each kind is held to a reach
+set kind_misses {}
+set reach_kinds [expr {$kind_reach ne "" ? $kinds : [lrange $kinds 0 end-2]}]
+foreach kind $reach_kinds {
+    lassign [reach [dict get $centers $kind]] reach_um register
+    puts $report [format "%-8s %9.2f  %s" $kind $reach_um $register]
+    if {$kind_reach ne "" && $reach_um > $kind_reach} { lappend kind_misses [format "%s %.2f um" $kind $reach_um] }
 }
 close $report
 if {$cluster_reach > $spare_reach} {
     error [format "a register lies %.2f um from the nearest spare cluster, over %.1f um" $cluster_reach $spare_reach]
+}
+if {[llength $kind_misses]} {
+    error [format "a register lies beyond %.1f um from the nearest spare of a kind: %s" $kind_reach [join $kind_misses ", "]]
 }
 
 # only the tie nets are new, and no placed cell moved
@@ -381,7 +402,7 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
 }]]
 write_verilog -remove_cells $physical $stage_dir/$design.v
 write_instances $stage_dir/instances_after.txt
-file copy -force $start_dir/chains.txt $stage_dir/chains.txt
+file copy -force $chains_in $stage_dir/chains.txt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$design.spef

@@ -46,6 +46,9 @@ proc read_constraints {} {
 # setup keeps 20 ps in hand for the step to 900 MHz, which the ECO rounds take on this database
 set setup_margin 20
 set hold_margin 15
+# a revision built from synthesis at another period brings its own (the 1 GHz grade's)
+if {[info exists ::env(SETUP_MARGIN_PS)]} { set setup_margin $::env(SETUP_MARGIN_PS) }
+if {[info exists ::env(HOLD_MARGIN_PS)]} { set hold_margin $::env(HOLD_MARGIN_PS) }
 
 # slack at both corners, area, threshold mix and the worst paths of a stage
 proc report_stage {stage_dir} {

@@ -2,11 +2,11 @@
 # an included rule must not become the default goal
 checks_goal := $(.DEFAULT_GOAL)
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 
 .PHONY: scan-sim scan-sim-bad spare-checks-bad reset-sim reset-sim-bad slvt-share slvt-share-bad clock-check \
-	clock-check-bad eco-rounds-bad cycles-check cycles-check-bad own-checks own-checks-bad
+	clock-check-bad eco-rounds-bad cycles-check cycles-check-bad cycles-spare-bad own-checks own-checks-bad
 
 # cell models
 # the kit models its RVT cells alone, so the LVT and SLVT ones are renamed copies made at run time
@@ -170,6 +170,7 @@ eco-rounds-bad: $(FLOW)/13_eco/$(DESIGN).odb scripts/eco_rounds.py
 CYCLES := $(CHECKS)/cycles
 PERIOD_12_final := 1.1494
 PERIOD_13_eco := 1.1111
+PERIOD_grade := 1.0
 CYCLE_INPUTS := $(RTL) $(SRAM_MODELS) $(CELL_COPIES) tb/dab_tb.sv tests/reset_x_icg.sv scripts/flop_probe.py \
 	scripts/check_cycles.py
 
@@ -196,8 +197,8 @@ workload_netlist_900m = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.
 	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,$(MECO_BENCH) $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
 
 cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v \
-	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(CYCLE_INPUTS) $(FECO_RTL) $(FECO_BENCH) \
-	$(MECO_RTL) $(MECO_BENCH)
+	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(GRADE_FLOW)/15_spare/$(DESIGN).v $(CYCLE_INPUTS) \
+	$(FECO_RTL) $(FECO_BENCH) $(MECO_RTL) $(MECO_BENCH)
 	@mkdir -p $(CYCLES)
 	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
 	@$(call cycles_run,rtl_900,$(call workload_rtl,rtl_900,$(PERIOD_13_eco)))
@@ -208,11 +209,13 @@ cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14
 	@$(call cycles_run,rtl_900m,$(call workload_rtl_900m,rtl_900m,$(PERIOD_13_eco)))
 	@$(call cycles_run,15_spare,$(call workload_netlist_900f,15_spare,$(FLOW)/15_spare/$(DESIGN).v,$(PERIOD_13_eco)))
 	@$(call cycles_run,16_meco,$(call workload_netlist_900m,16_meco,$(FLOW)/16_meco/$(DESIGN).v,$(PERIOD_13_eco)))
+	@$(call cycles_run,rtl_1000,$(call workload_rtl_900m,rtl_1000,$(PERIOD_grade)))
+	@$(call cycles_run,1000,$(call workload_netlist_900m,1000,$(GRADE_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
 	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --rtl rtl_900m=$(CYCLES)/rtl_900m.log \
 	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log \
 	    --netlist 14_feco=$(CYCLES)/14_feco.log --netlist 15_spare=$(CYCLES)/15_spare.log \
-	    --netlist 16_meco=$(CYCLES)/16_meco.log
+	    --netlist 16_meco=$(CYCLES)/16_meco.log --rtl rtl_1000=$(CYCLES)/rtl_1000.log --netlist 1000=$(CYCLES)/1000.log
 
 # The check must fail on a copy of the 900 MHz netlist whose slot timer bit 0 is stuck at 0,
 # which stretches the sample slots and fails the bench, and on an rtl log whose count is raised by one.
@@ -233,6 +236,32 @@ cycles-check-bad: $(FLOW)/13_eco/$(DESIGN).v $(CYCLE_INPUTS) tests/cases/tie_pin
 	cat $(CYCLES)/edited.check
 	grep -Eq '^FAIL: edited: [0-9]+ cycles, rtl_900 [0-9]+$$' $(CYCLES)/edited.check
 
+# The cycle comparison's probe leaves out unused spare flops by the S1 rule (spare_ prefix, clock on a
+# tie net). It must fail on a copy of the 900s netlist whose tied spare_000_flop_0 is renamed
+# extra_000_flop_0, which is never clocked and stays unknown at the end, and on one whose
+# spare_000_flop_0 is clocked by a leaf of apb_clk, which the probe refuses as no unused spare
+cycles-spare-bad: $(SPARE_INPUT).odb $(CYCLE_INPUTS) $(FECO_RTL) $(FECO_BENCH)
+	@mkdir -p $(CYCLES)
+	sed 's/\bspare_000_flop_0\b/extra_000_flop_0/g' $(SPARE_INPUT).v > $(CYCLES)/spare_renamed.v
+	test "$$(grep -c '\bextra_000_flop_0\b' $(CYCLES)/spare_renamed.v)" -eq 1
+	sed '/ spare_000_flop_0 (/,/;/ s/\.CLK([^)]*)/.CLK($(SPARE_CLOCK_NET))/' $(SPARE_INPUT).v > $(CYCLES)/spare_clocked.v
+	test "$$(diff $(SPARE_INPUT).v $(CYCLES)/spare_clocked.v | grep -c '^> .*\.CLK($(SPARE_CLOCK_NET))')" -eq 1
+	@$(call cycles_run,rtl_900f,$(call workload_rtl_900f,rtl_900f,$(PERIOD_13_eco)))
+	@$(call cycles_run,spare_renamed,$(call workload_netlist_900f,spare_renamed,$(CYCLES)/spare_renamed.v,$(PERIOD_13_eco)))
+	! python3 scripts/check_cycles.py --rtl rtl_900f=$(CYCLES)/rtl_900f.log \
+	    --netlist spare_renamed=$(CYCLES)/spare_renamed.log > $(CYCLES)/spare_renamed.check
+	cat $(CYCLES)/spare_renamed.check
+	grep -q '^FAIL: spare_renamed: 1 flops unknown at the end$$' $(CYCLES)/spare_renamed.check
+	! python3 scripts/flop_probe.py $(CYCLES)/spare_clocked.v $(CYCLES)/spare_clocked_flops.sv 2> $(CYCLES)/spare_clocked.probe
+	cat $(CYCLES)/spare_clocked.probe
+	grep -q '^flop_probe: FAIL: 1 spare flops with a live clock, such as spare_000_flop_0 on $(SPARE_CLOCK_NET)$$' \
+	    $(CYCLES)/spare_clocked.probe
+	@$(call cycles_run,spare_clocked,$(call workload_netlist_900f,spare_clocked,$(CYCLES)/spare_clocked.v,$(PERIOD_13_eco)))
+	! python3 scripts/check_cycles.py --rtl rtl_900f=$(CYCLES)/rtl_900f.log \
+	    --netlist spare_clocked=$(CYCLES)/spare_clocked.log > $(CYCLES)/spare_clocked.check
+	cat $(CYCLES)/spare_clocked.check
+	grep -q '^FAIL: spare_clocked: ' $(CYCLES)/spare_clocked.check
+
 # every own check on a finished layout (STAGE), each run even when another fails
 STAGE ?= 12_final
 own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
@@ -249,7 +278,7 @@ own-checks: $(FLOW)/$(STAGE)/$(DESIGN).odb
 # each own check seen to fail on its bad input
 own-checks-bad:
 	$(MAKE) --no-print-directory scan-sim-bad spare-checks-bad reset-sim-bad slvt-share-bad floorplan-check-bad \
-	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad feco-bench-bad feco-equiv-bad \
+	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad cycles-spare-bad feco-bench-bad feco-equiv-bad \
 	    spare-bad meco-bench-bad meco-equiv-bad
 
 .DEFAULT_GOAL := $(checks_goal)

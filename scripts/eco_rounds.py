@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Table of the ECO rounds, and whether the last one meets the sign-off slack.
 
-usage: eco_rounds.py ECO_DIR SIGNOFF_DIR TABLE
+usage: eco_rounds.py [--period PS --base NAME] ECO_DIR SIGNOFF_DIR TABLE
 
 ECO_DIR holds round_1 .. round_N, each with figures.rpt and its instance lists before and
 after; SIGNOFF_DIR holds round_N, the sign-off command's slack run on each round. Writes
 the table to TABLE and prints it. Exits 0 when the last round's slack check passed, 3 when
-it failed, and 1 when a figure or report is missing.
+it failed, and 1 when a figure or report is missing. --period and --base name the
+rounds' period and the layout that they start from, 1111.1 ps and the 870 MHz
+layout unless given.
 """
 import json
 import os
@@ -54,16 +56,26 @@ def read_signoff(path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    period, base = "1111.1", "the 870 MHz layout"
+    while arguments and arguments[0] in ("--period", "--base"):
+        if len(arguments) < 2:
+            sys.exit(__doc__)
+        if arguments[0] == "--period":
+            period = arguments[1]
+        else:
+            base = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 3:
         sys.exit(__doc__)
-    eco_dir, signoff_dir, table = sys.argv[1:]
+    eco_dir, signoff_dir, table = arguments
     rounds = sorted(int(m.group(1)) for m in (re.fullmatch(r"round_(\d+)", d) for d in os.listdir(eco_dir)) if m)
     if not rounds or rounds != list(range(1, len(rounds) + 1)):
         print(f"FAIL: no complete series of rounds in {eco_dir}")
         return 1
     try:
         start = read_instances(os.path.join(eco_dir, "round_1", "instances_before.txt"))
-        lines = [f"ECO rounds at 1111.1 ps against the {len(start)} standard cells of the 870 MHz layout",
+        lines = [f"ECO rounds at {period} ps against the {len(start)} standard cells of {base}",
                  "flow: the layout tool's own timing after the round; sign-off: the sign-off command's slack run on it",
                  "",
                  f"{'round':>5} {'flow WNS SS':>11} {'TNS SS':>9} {'hold SS':>8} {'hold FF':>8}"
@@ -89,7 +101,7 @@ def main():
         print(f"FAIL: {error}")
         return 1
     lines.append("")
-    lines.append("slack in ps; share: instances added, resized, moved or removed since the 870 MHz layout, all rounds")
+    lines.append(f"slack in ps; share: instances added, resized, moved or removed since {base}, all rounds")
     text = "\n".join(lines) + "\n"
     open(table, "w").write(text)
     print(text, end="")

@@ -8,6 +8,8 @@ testbench. It counts the flops whose output is unknown before the first clock
 edge, once s_val_ready has first risen after the core reset, and at the end,
 and names a few that are still unknown at the end. Unused spare flops (named
 spare_*, their clock on a tie cell's net) are never clocked and are left out.
+A flop named spare_* whose clock is not on a tie cell's net is no unused spare,
+and stops the probe: a used spare carries its register's name.
 """
 import re
 import sys
@@ -24,6 +26,9 @@ if not flops:
 tie_nets = set(re.findall(r"^\s*TIE(?:LO|HI)\w*\s+\S+\s*\(\s*\.[LH]\(([^)\s]+)\s*\)", text, re.M))
 clocks = dict(re.findall(r"^\s*SDF\w*\s+(spare_\w+)\s*\((?:[^;]*?)\.CLK\(([^)\s]+)\s*\)", text, re.M))
 spares = {name for name, clock in clocks.items() if clock in tie_nets}
+live = sorted(name for name, clock in clocks.items() if clock not in tie_nets)
+if live:
+    sys.exit(f"flop_probe: FAIL: {len(live)} spare flops with a live clock, such as {live[0]} on {clocks[live[0]]}")
 flops = [(cell, name) for cell, name in flops if name not in spares]
 print(f"flop_probe: {len(spares)} unused spare flops left out")
 

@@ -4,27 +4,34 @@ handoff_goal := $(.DEFAULT_GOAL)
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := 870 900 900f 900s 900m
+REVISIONS := 870 900 900f 900s 900m 1000
+# the folder of each revision's stages: the released ones share one, the grade has its own
+$(foreach revision,870 900 900f 900s 900m,$(eval FLOW_$(revision) := $(FLOW)))
+FLOW_1000 := $(GRADE_FLOW)
 STAGE_870 := 12_final
 STAGE_900 := 13_eco
 STAGE_900f := 14_feco
 STAGE_900s := 15_spare
 STAGE_900m := 16_meco
+STAGE_1000 := 15_spare
 VIEWS_870 := views
 VIEWS_900 := views_900
 VIEWS_900f := views_900f
 VIEWS_900s := views_900s
 VIEWS_900m := views_900m
+VIEWS_1000 := views_1000
 PERIOD_870 := 1149.4
 PERIOD_900 := 1111.1
 PERIOD_900f := 1111.1
 PERIOD_900s := 1111.1
 PERIOD_900m := 1111.1
+PERIOD_1000 := 1000
 TITLE_870 := 870 MHz revision
 TITLE_900 := 900 MHz revision
 TITLE_900f := 900f revision (900 MHz, release 1.1)
 TITLE_900s := 900s revision (900 MHz with spare cells, release 1.2)
 TITLE_900m := 900m revision (900 MHz metal-only change, release 1.2)
+TITLE_1000 := 1000 revision (the 1 GHz grade of the 900m function, release 1.3)
 CORNERS := slow typical fast
 PIN_REPORT := $(FLOW)/2_floorplan/pins.rpt
 ECO_SCRIPTS := $(notdir $(wildcard flow/eco*.tcl))
@@ -47,25 +54,27 @@ handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN
 	$(if $(filter 900,$(1)),$(addprefix eco/,$(ECO_SCRIPTS) eco_steps.tcl rounds.rpt)) \
 	$(if $(filter 900f,$(1)),$(addprefix eco/,$(FECO_SCRIPTS) eco_steps.tcl rounds.rpt 900f.patch)) \
 	$(if $(filter 900s,$(1)),spare_map.txt $(addprefix eco/,$(SPARE_SCRIPTS) eco_steps.tcl 900f.patch)) \
-	$(if $(filter 900m,$(1)),spare_map.txt $(addprefix eco/,$(MECO_SCRIPTS) rounds.rpt connections.rpt 900f.patch 900m.patch))
+	$(if $(filter 900m,$(1)),spare_map.txt $(addprefix eco/,$(MECO_SCRIPTS) rounds.rpt connections.rpt 900f.patch 900m.patch)) \
+	$(if $(filter 1000,$(1)),spare_map.txt $(addprefix eco/,900f.patch 900m.patch))
 
 # files written with each finished stage's database
 define stage_outputs
 $(FLOW)/$(1)/$(DESIGN).v $(FLOW)/$(1)/$(DESIGN).spef $(FLOW)/$(1)/$(DESIGN).def: $(FLOW)/$(1)/$(DESIGN).odb ;
 endef
-$(foreach revision,$(REVISIONS),$(eval $(call stage_outputs,$(STAGE_$(revision)))))
+# (the grade's come from its sub-make, scripts/grade.mk)
+$(foreach revision,$(filter-out 1000,$(REVISIONS)),$(eval $(call stage_outputs,$(STAGE_$(revision)))))
 $(PIN_REPORT): $(FLOW)/2_floorplan/$(DESIGN).odb ;
 
 # pin orders, committed under doc/ and checked against each revision's layout
-pin-order: $(PIN_REPORT) $(foreach revision,$(REVISIONS),$(FLOW)/$(STAGE_$(revision))/$(DESIGN).def)
+pin-order: $(PIN_REPORT) $(foreach revision,$(REVISIONS),$(FLOW_$(revision))/$(STAGE_$(revision))/$(DESIGN).def)
 	$(foreach revision,$(REVISIONS),python3 scripts/pin_order.py $(PIN_REPORT) $(revision) \
-	    $(FLOW)/$(STAGE_$(revision))/$(DESIGN).def doc/pin_order_$(revision).csv &&) true
+	    $(FLOW_$(revision))/$(STAGE_$(revision))/$(DESIGN).def doc/pin_order_$(revision).csv &&) true
 
 # timing of a stage under an SDC, one corner a run: REVISION, SDC, CORNER, FIGURES (no suffix)
-handoff_timing = TIMING_NETLIST=$(FLOW)/$(STAGE_$(1))/$(DESIGN).v TIMING_SPEF=$(FLOW)/$(STAGE_$(1))/$(DESIGN).spef \
+handoff_timing = TIMING_NETLIST=$(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).v TIMING_SPEF=$(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).spef \
 	TIMING_SDC=$(2) TIMING_CORNER=$(3) TIMING_FIGURES=$(4).fig CORE_PERIOD_PS=$(PERIOD_$(1)) \
 	$(TIMER) scripts/sdc_timing.tcl > $(4).log 2>&1 || { grep -E "Error" $(4).log; exit 1; }
-timing_inputs = $(FLOW)/$(STAGE_$(1))/$(DESIGN).v $(FLOW)/$(STAGE_$(1))/$(DESIGN).spef scripts/sdc_timing.tcl \
+timing_inputs = $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).v $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).spef scripts/sdc_timing.tcl \
 	/opt/signoff/sdc.tcl
 
 # commit and state of the checkout, rewritten only when they change
@@ -78,26 +87,26 @@ define handoff_revision
 $(HANDOFF)/$(1)/manifest.sha256: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/handoff_manifest.py \
 	    $(HANDOFF_WORK)/checkout.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) \
-	    "$(DESIGN) $(TITLE_$(1)), core clock $(PERIOD_$(1)) ps, from $(FLOW)/$(STAGE_$(1)) and $(FLOW)/$(VIEWS_$(1))" \
+	    "$(DESIGN) $(TITLE_$(1)), core clock $(PERIOD_$(1)) ps, from $(FLOW_$(1))/$(STAGE_$(1)) and $(FLOW_$(1))/$(VIEWS_$(1))" \
 	    $(call handoff_files,$(1))
 
-$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .spef): $(HANDOFF)/$(1)/%: $(FLOW)/$(STAGE_$(1))/%
+$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.gds .v .spef): $(HANDOFF)/$(1)/%: $(FLOW_$(1))/$(STAGE_$(1))/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.lef $(foreach corner,$(CORNERS),_$(corner).lib)): $(HANDOFF)/$(1)/%: $(FLOW)/$(VIEWS_$(1))/%
+$(addprefix $(HANDOFF)/$(1)/$(DESIGN),.lef $(foreach corner,$(CORNERS),_$(corner).lib)): $(HANDOFF)/$(1)/%: $(FLOW_$(1))/$(VIEWS_$(1))/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(DESIGN)_physical.v: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb flow/handoff_netlist.tcl
+$(HANDOFF)/$(1)/$(DESIGN)_physical.v: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb flow/handoff_netlist.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	HANDOFF_DB=$$< HANDOFF_NETLIST=$$@ $$(call layout,$(HANDOFF_WORK)/$(1)/netlist.log,flow/handoff_netlist.tcl)
 
 # the committed pin order is delivered only while the generator still gives it
-$(HANDOFF)/$(1)/pin_order.csv: doc/pin_order_$(1).csv $(PIN_REPORT) $(FLOW)/$(STAGE_$(1))/$(DESIGN).def \
+$(HANDOFF)/$(1)/pin_order.csv: doc/pin_order_$(1).csv $(PIN_REPORT) $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def \
 	    scripts/pin_order.py scripts/pin_shapes.py
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	python3 scripts/pin_order.py $(PIN_REPORT) $(1) $(FLOW)/$(STAGE_$(1))/$(DESIGN).def $(HANDOFF_WORK)/$(1)/pin_order.csv
+	python3 scripts/pin_order.py $(PIN_REPORT) $(1) $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def $(HANDOFF_WORK)/$(1)/pin_order.csv
 	cmp -s $(HANDOFF_WORK)/$(1)/pin_order.csv $$< || { echo "FAIL: $$< is not what the pin report gives: make pin-order"; exit 1; }
 	cp $$< $$@
 
@@ -113,15 +122,15 @@ $(HANDOFF)/$(1)/eco/%.patch: eco/%.patch
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/eco/rounds.rpt $(HANDOFF)/$(1)/eco/connections.rpt: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb
+$(HANDOFF)/$(1)/eco/rounds.rpt $(HANDOFF)/$(1)/eco/connections.rpt: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb
 	@mkdir -p $$(@D)
-	cp $(FLOW)/$(STAGE_$(1))/$$(@F) $$@
+	cp $(FLOW_$(1))/$(STAGE_$(1))/$$(@F) $$@
 
 # the spares that the layout leaves free, less those that the metal-only change used
-$(HANDOFF)/$(1)/spare_map.txt: $(FLOW)/$(STAGE_$(1))/$(DESIGN).odb scripts/spare_map.py
+$(HANDOFF)/$(1)/spare_map.txt: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb scripts/spare_map.py
 	@mkdir -p $$(@D)
-	python3 scripts/spare_map.py $(FLOW)/$(STAGE_$(1))/$(DESIGN).def "$(DESIGN) $(TITLE_$(1)): spare cells free" $$@ \
-	    $(if $(filter 16_meco,$(STAGE_$(1))),$(FLOW)/$(STAGE_$(1))/spares_used.txt)
+	python3 scripts/spare_map.py $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def "$(DESIGN) $(TITLE_$(1)): spare cells free" $$@ \
+	    $(if $(filter 16_meco,$(STAGE_$(1))),$(FLOW_$(1))/$(STAGE_$(1))/spares_used.txt)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
@@ -131,7 +140,7 @@ define handoff_mode
 $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2)_%.sdc: $(call timing_inputs,$(1)) constraints/$(DESIGN)_$(2).sdc
 	@mkdir -p $$(@D)
 	TIMING_WRITE_SDC=$$@ \
-	TIMING_TITLE="$(DESIGN), $(2) mode, $(TITLE_$(1)), $$* corner: constraints/$(DESIGN)_$(2).sdc as the timer reads it on $(FLOW)/$(STAGE_$(1)) at $$*, in ps and fF" \
+	TIMING_TITLE="$(DESIGN), $(2) mode, $(TITLE_$(1)), $$* corner: constraints/$(DESIGN)_$(2).sdc as the timer reads it on $(FLOW_$(1))/$(STAGE_$(1)) at $$*, in ps and fF" \
 	    $$(call handoff_timing,$(1),constraints/$(DESIGN)_$(2).sdc,$$*,$$(@D)/project_$$*)
 
 $(HANDOFF_WORK)/$(1)/$(2)/project_%.fig: $(HANDOFF_WORK)/$(1)/$(2)/$(DESIGN)_$(2)_%.sdc ;
@@ -166,14 +175,14 @@ read_views = LIBERTY_FILES="$(1)" LIBERTY_PINS=$(2) $(TIMER) scripts/read_libert
 read_gds = $(PYTHON_EXE) scripts/read_gds.py $(1) $(2) $(DESIGN)
 
 define handoff_check
-handoff-check-$(1): $(HANDOFF)/$(1)/manifest.sha256 $(FLOW)/$(STAGE_$(1))/$(DESIGN).def flow/read_abstract.tcl \
+handoff-check-$(1): $(HANDOFF)/$(1)/manifest.sha256 $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def flow/read_abstract.tcl \
 	    scripts/read_liberty.tcl scripts/read_gds.py scripts/pin_shapes.py
 	@mkdir -p $(HANDOFF_WORK)/$(1)/check
 	cd $(HANDOFF)/$(1) && sha256sum --check --quiet manifest.sha256 && echo "PASS: $(HANDOFF)/$(1) matches its manifest"
-	$$(call read_abstract,$(HANDOFF)/$(1)/$(DESIGN).lef,$$$$(grep -m1 '^PINS ' $(FLOW)/$(STAGE_$(1))/$(DESIGN).def | cut -d' ' -f2),$(HANDOFF_WORK)/$(1)/check/lef.log)
+	$$(call read_abstract,$(HANDOFF)/$(1)/$(DESIGN).lef,$$$$(grep -m1 '^PINS ' $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def | cut -d' ' -f2),$(HANDOFF_WORK)/$(1)/check/lef.log)
 	$$(call read_views,$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib),$$$$(grep -c '^[a-z]*,[0-9]' $(HANDOFF)/$(1)/pin_order.csv),$(HANDOFF_WORK)/$(1)/check/liberty.log)
-	$$(call read_gds,$(HANDOFF)/$(1)/$(DESIGN).gds,$(FLOW)/$(STAGE_$(1))/$(DESIGN).def)
-	python3 scripts/pin_shapes.py $(HANDOFF)/$(1)/$(DESIGN).lef $(FLOW)/$(STAGE_$(1))/$(DESIGN).def
+	$$(call read_gds,$(HANDOFF)/$(1)/$(DESIGN).gds,$(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def)
+	python3 scripts/pin_shapes.py $(HANDOFF)/$(1)/$(DESIGN).lef $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def
 	@echo "PASS: every view of $(HANDOFF)/$(1) reads back"
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_check,$(revision))))
@@ -192,13 +201,13 @@ handoff-check-bad: $(HANDOFF_870)/manifest.sha256 $(HANDOFF_WORK)/870/func/compa
 	grep -q "undefined layer (M42)" $(BAD)/unknown_layer.log
 	sed 's/RECT  0 111.648 0.084 111.672 ;/RECT  0 111.664 0.084 111.688 ;/' $(HANDOFF_870)/$(DESIGN).lef > $(BAD)/moved_pin.lef
 	! cmp -s $(HANDOFF_870)/$(DESIGN).lef $(BAD)/moved_pin.lef
-	! python3 scripts/pin_shapes.py $(BAD)/moved_pin.lef $(FLOW)/$(STAGE_870)/$(DESIGN).def > $(BAD)/moved_pin.log
+	! python3 scripts/pin_shapes.py $(BAD)/moved_pin.lef $(FLOW_870)/$(STAGE_870)/$(DESIGN).def > $(BAD)/moved_pin.log
 	cat $(BAD)/moved_pin.log
 	grep -q "^FAIL: pin apb_clk" $(BAD)/moved_pin.log
 	head -c 300000 $(HANDOFF_870)/$(DESIGN)_fast.lib > $(BAD)/cut.lib
 	! ( $(call read_views,$(BAD)/cut.lib,650,$(BAD)/cut_lib.log) )
 	head -c 5000000 $(HANDOFF_870)/$(DESIGN).gds > $(BAD)/cut.gds
-	! $(call read_gds,$(BAD)/cut.gds,$(FLOW)/$(STAGE_870)/$(DESIGN).def)
+	! $(call read_gds,$(BAD)/cut.gds,$(FLOW_870)/$(STAGE_870)/$(DESIGN).def)
 	cp $(HANDOFF_870)/manifest.sha256 $(HANDOFF_870)/pin_order.csv $(BAD)/
 	echo "west,127,spare,input,M4,0.042,1.000" >> $(BAD)/pin_order.csv
 	! ( cd $(BAD) && sha256sum --check --quiet --ignore-missing manifest.sha256 )

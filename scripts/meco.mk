@@ -111,7 +111,7 @@ $(FLOW)/16_meco/$(DESIGN).odb: $(FLOW)/16_meco/inputs.sha256 | $(MECO)/design.js
 meco: $(FLOW)/16_meco/$(DESIGN).odb $(FLOW)/16_meco/$(DESIGN).gds
 
 # the own checks of both revisions read their chain reports and the rtl of their function
-STAGE_CHECK_SETTINGS_15_spare = SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_SOURCES="$(FECO_RTL)" RESET_NAME=rtl_900f
+STAGE_CHECK_SETTINGS_15_spare ?= SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_SOURCES="$(FECO_RTL)" RESET_NAME=rtl_900f
 STAGE_CHECK_SETTINGS_16_meco = SCAN_REPORT=$(FLOW)/16_meco/chains.txt RESET_SOURCES="$(MECO_RTL)" RESET_NAME=rtl_900m
 
 # the metal-only change's netlist against the twice-patched rtl, proved by the equivalence tool with

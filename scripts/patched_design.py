@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Write the design description of a patched copy of the sources.
 
-usage: patched_design.py DESIGN_JSON COPY_DIR OUT_JSON [PLUSARGS ...]
+usage: patched_design.py [--period PORT=NS] DESIGN_JSON COPY_DIR OUT_JSON [PLUSARGS ...]
 
 Source and bench files under rtl/ and tb/ are taken from COPY_DIR, and each
-PLUSARGS entry is added to the bench's runs.
+PLUSARGS entry is added to the bench's runs. --period sets the period and
+target of the clock at PORT, for a revision at another speed.
 """
 import json
 import os
@@ -12,11 +13,25 @@ import sys
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    periods = {}
+    while arguments and arguments[0] == '--period':
+        if len(arguments) < 2 or '=' not in arguments[1]:
+            sys.exit(__doc__)
+        port, _, period = arguments[1].partition('=')
+        periods[port] = float(period)
+        arguments = arguments[2:]
+    if len(arguments) < 3:
         sys.exit(__doc__)
-    source, copy_dir, out = sys.argv[1:4]
-    runs = sys.argv[4:]
+    source, copy_dir, out = arguments[:3]
+    runs = arguments[3:]
     design = json.load(open(source))
+    for port, period in periods.items():
+        clocks = [clock for clock in design['clocks'] if clock['port'] == port]
+        if len(clocks) != 1:
+            sys.exit(f'FAIL: no single clock at port {port} in {source}')
+        clocks[0]['period_ns'] = period
+        clocks[0]['target_ns'] = period
 
     def moved(path):
         if path.split('/')[0] not in ('rtl', 'tb'):

@@ -3,9 +3,13 @@ spare_goal := $(.DEFAULT_GOAL)
 
 .PHONY: spare spare-bad spare-picture
 
-$(FLOW)/14_feco/chains.txt: $(FLOW)/14_feco/$(DESIGN).odb ;
-$(FLOW)/15_spare/inputs.sha256: flow/spare.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/14_feco/$(DESIGN).odb \
-	$(FLOW)/14_feco/chains.txt
+# the stage that the spares go onto, and the one whose chain report they keep: the 900f layout for
+# the 900s revision, others for a revision of its own (scripts/grade_settings.mk)
+SPARE_START ?= 14_feco
+SPARE_CHAINS ?= $(SPARE_START)
+$(FLOW)/$(SPARE_CHAINS)/chains.txt: $(FLOW)/$(SPARE_CHAINS)/$(DESIGN).odb ;
+$(FLOW)/15_spare/inputs.sha256: flow/spare.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/$(SPARE_START)/$(DESIGN).odb \
+	$(FLOW)/$(SPARE_CHAINS)/chains.txt
 
 $(FLOW)/15_spare/$(DESIGN).odb: $(FLOW)/15_spare/inputs.sha256
 	$(call layout,$(@D)/log,flow/spare.tcl)

@@ -1,0 +1,87 @@
+# worst setup slack at SS and hold slack at FF of each path class on a stage's database (CLASS_STAGE),
+# in functional mode as sign-off times it: scan_en and test_mode held, the tree propagated where the
+# stage has one, and the stage's own parasitics where it wrote them, else the placement estimate
+source flow/settings.tcl
+set stage_dir $flow_dir/$env(CLASS_STAGE)
+read_db $stage_dir/$design.odb
+source flow/timing.tcl
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set clocked [expr {[llength [get_cells -quiet clock_trunk_root]] > 0}]
+if {$clocked} { set ::clock_tree_built 1 }
+read_sdc $func_sdc
+if {[file exists $stage_dir/$design.spef]} {
+    read_spef $stage_dir/$design.spef
+    set wires "extracted ($design.spef)"
+} else {
+    estimate_parasitics -placement
+    set wires "placement estimate"
+}
+
+# the classes of the plan, by the registers or macro pins that end their paths, the macros that start
+# them, or the north and south ports of the core clock's interfaces
+set classes {
+    scalar_fp32_add    {to {u_scalar.add.*}}
+    scalar_multiply    {to {u_scalar.multiply.*}}
+    scatter_multiply   {to {u_lane_*.scatter.g_multiply*}}
+    scatter_loop_add   {to {u_lane_*.scatter.add_low* u_lane_*.scatter.add_high* u_lane_*.scatter.hold_*}}
+    front_end_multiply {to {u_front_end.*multiply*}}
+    front_end_add      {to {u_front_end.add.*}}
+    sram_inputs        {macro_in {}}
+    sram_outputs       {macro_out {}}
+    core_outputs       {ports_out {n_* s_*}}
+    core_inputs        {ports_in {n_* s_*}}
+}
+
+proc class_paths {kind patterns delay corner} {
+    switch $kind {
+        to {
+            set pins {}
+            foreach pattern $patterns {
+                foreach cell [get_cells -quiet $pattern] {
+                    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                        lappend pins $pin
+                    }
+                }
+            }
+            if {![llength $pins]} { return "" }
+            return [find_timing_paths -path_delay $delay -scene $corner -to $pins -group_path_count 1]
+        }
+        macro_in {
+            set pins [get_pins -quiet -of_objects [get_cells -quiet *.macro] -filter "direction == input"]
+            return [find_timing_paths -path_delay $delay -scene $corner -to $pins -group_path_count 1]
+        }
+        macro_out {
+            return [find_timing_paths -path_delay $delay -scene $corner -from [get_cells -quiet *.macro] -group_path_count 1]
+        }
+        ports_out {
+            set ports [get_ports -quiet -filter "direction == output" $patterns]
+            return [find_timing_paths -path_delay $delay -scene $corner -to $ports -group_path_count 1]
+        }
+        ports_in {
+            set ports [get_ports -quiet -filter "direction == input" $patterns]
+            return [find_timing_paths -path_delay $delay -scene $corner -from $ports -group_path_count 1]
+        }
+    }
+}
+
+set report [open $stage_dir/classes.rpt w]
+puts $report "path classes of $stage_dir at [expr {$core_period}] ps, [expr {$clocked ? "propagated clocks" : "ideal clocks"}], $wires"
+puts $report [format "%-19s %9s %9s  %s" class setup_ss hold_ff "worst setup path"]
+foreach {name spec} $classes {
+    lassign $spec kind patterns
+    set values {}
+    set worst ""
+    foreach delay {max min} corner {slow fast} {
+        set paths [class_paths $kind $patterns $delay $corner]
+        if {![llength $paths]} { error "class $name has no timed path at $corner" }
+        set path [lindex $paths 0]
+        lappend values [get_property $path slack]
+        if {$delay eq "max"} {
+            set worst "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+        }
+    }
+    puts $report [format "%-19s %9.1f %9.1f  %s" $name {*}$values $worst]
+}
+puts $report [format "slvt %.1f%% of cells" [slvt_share]]
+close $report
