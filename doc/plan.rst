@@ -348,13 +348,18 @@ each through a buffer of its own beside its clock pin, so that every SRAM is
 clocked with the registers around it. The APB clock has a tree of its own
 over the register file.
 
-Insertion delay counts against the output ports. A south output leaves its
-register next to the pin with 540 ps at 870 MHz (520 ps at 900 MHz) for the
-insertion delay, the register's clock-to-output delay of about 50 ps, and its
-pin wire and one gate. An insertion delay of 400 ps at SS leaves 90 to 70 ps
-for the wire and gate, which the placed port registers need. Skew is held to
-5% of the period (and never under 30 ps), the same bar that sign-off applies
-to the port registers.
+The SDC refers every port delay to the registers' mean clock arrival
+(``at_mean_arrival``), so the insertion delay cancels on a port path, apart
+from the port register's offset from the mean and the OCV on the tree. A
+south output leaves its register next to the pin with 540 ps at 870 MHz
+(520 ps at 900 MHz, 465 ps at 1 GHz) for that offset, the register's
+clock-to-output delay (about 85 ps for SDFHx1 at SS), its pin wire and one
+gate, and a north output with 100 ps more. The 400 ps bar on the mean
+insertion delay is therefore not a port budget. It bounds the interface
+arcs of the hand-off timing views, against which the cluster balances its
+own tree, and every revision keeps its tree near the 870 MHz layout's
+373 ps. Skew is held to 5% of the period (and never under 30 ps), the same
+bar that sign-off applies to the port registers.
 
 .. list-table:: Clock tree budgets
    :header-rows: 1
@@ -869,6 +874,196 @@ check; the first round met them, so none is scripted. The configuration's
 frozen table starts from the 900s layout and keeps the base layers, with
 the three renamed flops under both names, so the instance share of all
 ECOs together is the 900s figure.
+
+A 1 GHz speed grade
+-------------------
+
+The cluster's next product bin runs the engine at 1.0 GHz. The 900 MHz
+revisions are ECOs of a layout built for 870 MHz and leave +25.4 ps at
+1,111.1 ps, so 1.0 GHz, 111.1 ps less a cycle, is a gap of about 86 ps that
+no ECO on that layout closes. Revision ``1000`` is the block implemented
+again from synthesis at 1.0 ns, with the 900m function (the twice-patched
+copy, ``ID`` 0x0DAB0003), in the 870 MHz layout's outline, macro columns
+and pin order, so that it drops into the same slot of the cluster. Its
+stages are the released flow's scripts, run by a sub-make in their own
+folder (``make grade``, ``build/flow_1000``); its period, repair margins,
+ECO configuration and spare rules are settings of the revision
+(``scripts/grade_settings.mk``), which the released stages do not read, so
+they rebuild exactly (run ``k01``: 8_cts to 16_meco gave the same DEF as
+release 1.2). The floorplan stage takes its macro columns from the 870 MHz
+floorplan's report (``FLOORPLAN_COLUMNS``), since columns sized from the
+grade's own, 1% larger netlist moved every macro by a site and every
+north and south pin by 48 nm. Its configuration is ``signoff/dab_engine_1000.toml``, which
+includes the specification's limits at 1.0 ns.
+
+.. list-table:: Budgets at 1.0 ns
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz
+     - 1 GHz
+   * - Period
+     - 1,111.1 ps
+     - 1,000.0 ps
+   * - Register to register, after 35 ps uncertainty, flop overhead and 5% OCV
+     - about 940 ps
+     - about 830 ps
+   * - South port: 50% outside, 35 ps uncertainty, so left for the port
+       register's offset from the mean, its clock-to-output (about 85 ps
+       for SDFHx1), its pin wire and one gate
+     - 520 ps
+     - 465 ps
+   * - North port (40% outside)
+     - 631 ps
+     - 565 ps
+   * - Mean insertion delay at SS; skew, port registers and SRAM clock pins
+     - 400 ps; 55.6 ps
+     - 400 ps; 50 ps
+
+Port paths are not at risk: the port registers stand beside their pins and
+the insertion delay cancels (see "Clock trees"). The register paths are.
+The flow's timer gives the worst path of each class on the routed 900 MHz
+layout at 1,111.1 ps, and on the grade's layout at 1.0 ns
+(``flow/class_report.tcl``, run ``k01``):
+
+.. list-table:: Worst setup slack at SS by class, flow timer (run ``k01``)
+   :header-rows: 1
+
+   * - Class (endpoints)
+     - 900 MHz layout at 1,111.1 ps, extracted
+     - Grade placed, ideal clocks, before repair
+     - Grade routed at 1.0 ns, extracted
+     - What closes it
+   * - Scalar unit's FP32 adder (``u_scalar.add``)
+     - +12.8 ps
+     - -28.9 ps
+     - +40.7 ps
+     - Synthesis at 1.0 ns and repair with SLVT on its cone
+   * - Lanes' scatter multipliers (``scatter.g_multiply``)
+     - +12.8 ps
+     - -49.5 ps
+     - +33.7 ps
+     - The same; its cells sit in the lane channel above the loop
+   * - Scatter loop's FP32 add (``scatter.add_low``, ``add_high``, ``hold``)
+     - +48.1 ps
+     - -22.4 ps
+     - +41.3 ps
+     - The same; placement keeps the loop in the lane channel beside its
+       gradient macro, whose read port starts the loop's SRAM path
+   * - Lanes' dot multipliers (``dot.g_multiply``)
+     - +18.6 ps
+     - -105.4 ps
+     - +37.0 ps
+     - The same; the worst class at placement, not in the first list
+   * - Front end's multipliers; its adder
+     - +28.0 ps; +14.7 ps
+     - -32.3 ps; -60.6 ps
+     - +36.2 ps; +32.6 ps
+     - The same
+   * - SRAM inputs; SRAM read data
+     - +293.4 ps; +48.1 ps
+     - +239.2 ps; -4.1 ps
+     - +138.6 ps; +55.9 ps
+     - Not at risk once repaired
+   * - North and south outputs; inputs
+     - +174.7 ps; +64.3 ps
+     - +90.9 ps; +45.7 ps
+     - +97.3 ps; +68.6 ps
+     - Not at risk
+
+The means, in the order in which they were judged at placement and global
+route before any routing:
+
+1. Threshold. Synthesis maps to RVT and LVT, and timing repair may use SLVT
+   on the setup-critical cones up to the flow's aim of 20% of cells (the
+   specification's limit is 25%); flops, latches and clock gates stay RVT.
+   This alone closed every class: after the tree and repair the placed
+   layout met 1.0 ns with +25.7 ps at SS (flow timer, scan flops, clock
+   gates, OCV and uncertainty in), with 4.1% SLVT, and global routing left
+   no overflow; the routed layout has +32.6 ps and 5.7% SLVT.
+2. Placement of the loops and the layers of the long nets. The placer
+   already keeps the scatter loop's cells in the lane channel beside their
+   gradient macro, and the broadcasts to the lanes run east-west on M6,
+   the horizontal layer that the macros leave free, with M5 and M7 for the
+   vertical runs, as the review of interconnect optimization techniques,
+   section 3 (Repeater Insertion), and Routing Methodology for Minimizing
+   Interconnect Energy Dissipation, section 2.1 (Optimizing the
+   configuration of the routing grid), describe for long nets. The layer
+   report of the routed grade (``scripts/net_layers.py``, nets that span
+   100 um or more, run ``k01``) gives 71% of their east-west length on
+   M6 and 88% of their north-south length on M5 and M7; no layer rule was
+   needed on top of the router's choice.
+3. Useful skew or port offsets: no path report asked for them, so the tree
+   is built as for the released revisions.
+4. Hold. The flow keeps the 15 ps hold margin: sign-off was harsher than
+   the flow at FF by at most 14.5 ps at any endpoint of the 870 MHz layout
+   (run ``e01``, "Timing ECO"), and an endpoint that repair touches can
+   take the gap of any other. Hold repair added 6,786 buffers, against
+   6,876 in the 870 MHz layout. The setup margin is the ECO's 12 ps, the
+   largest amount by which sign-off was harsher than the flow on setup;
+   the 20 ps that the 870 MHz flow kept for the step to 900 MHz are not
+   needed, since no step follows.
+
+The floorplan (outline, macro columns, pin order) is the 870 MHz layout's;
+no macro moved. The clock tree keeps the released bars. Its mean insertion
+at SS came out at 383.2 ps, 10.2 ps over the 870 MHz layout's 373.0 ps and
+within the 400 ps bar, with 24.4 ps of skew and the port registers within
+8.6 ps of the mean (bar 50 ps). The tree builder aims at a clock slew that
+follows the period, so at 1.0 ns it builds smaller leaf clusters (663 leaf
+buffers, against 620). On the first build, whose tree reached 393.9 ps,
+two trees with a fixed slew aim of 45 and 55 ps in place of the builder's
+own lowered the mean insertion at the tree stage by 10 and 14 ps, tripled
+the tree's own skew and cost 12 ps of setup slack after the stage's
+repair, so neither is used. The integration notes give the difference of
+the interface arcs from the 900m views.
+
+Timing repair and the tree took the layout from 73,494 synthesized cells
+(17,396 registers) to 86,311 placed ones at the final stage, against
+86,228 for the 870 MHz layout. One ECO round at the timing ECO's margins,
+judged by the grade's own sign-off slack check (+42.2 ps setup, +14.3 ps
+hold at FF), found nothing to repair and changed no cell (``13_eco``).
+
+Spares. The grade's base carries spares by the 900s recipe, but every
+register is within 20 um of the nearest spare of each kind, not only of a
+cluster. The kinds of one cluster stand up to a few microns from its
+center, so the grid is laid for a smaller cluster reach. The same spare
+stage on the grade's last ECO round, at four grid settings:
+
+.. list-table:: Spare grids on the grade (run ``k02``)
+   :header-rows: 1
+
+   * - Grid laid for a cluster reach of
+     - Clusters
+     - Reach to a cluster
+     - Worst kind, reach
+   * - 20 um (the 900s grid)
+     - 86
+     - 19.39 um
+     - OAI22, 20.93 um (the flop, AOI22, XOR2 and both ties also over 20 um)
+   * - 19 um (used)
+     - 96
+     - 18.15 um
+     - OAI22, 19.47 um
+   * - 18.5 um
+     - 106
+     - 17.97 um
+     - NAND2, 19.20 um
+   * - 17.5 um
+     - 108
+     - 16.67 um
+     - OAI22, 18.17 um
+
+The 19 um grid meets the rule with the fewest cells (96 clusters, 1,440
+cells, 1.64% of the standard cells). The stage holds every kind, the ties
+included, to 20 um and stops otherwise; ``make grade-spare-bad`` sees it
+stop on the 900s grid.
+
+Function. The grade carries the 900m function without a third patch: the
+layout closes every class, so no class needed one. The testbench, both
+patches and the case data are the locked copies. The grade's netlist is
+proved equal to the twice-patched RTL (``make grade-equiv``), and its
+workload at 1.0 ns gives the 34,925 cycles of every other revision
+(``make cycles-check``).
 
 RTL freeze
 ----------

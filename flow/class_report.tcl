@@ -25,12 +25,14 @@ set classes {
     scalar_multiply    {to {u_scalar.multiply.*}}
     scatter_multiply   {to {u_lane_*.scatter.g_multiply*}}
     scatter_loop_add   {to {u_lane_*.scatter.add_low* u_lane_*.scatter.add_high* u_lane_*.scatter.hold_*}}
+    dot_multiply       {to {u_lane_*.dot.g_multiply*}}
     front_end_multiply {to {u_front_end.*multiply*}}
     front_end_add      {to {u_front_end.add.*}}
     sram_inputs        {macro_in {}}
     sram_outputs       {macro_out {}}
     core_outputs       {ports_out {n_* s_*}}
     core_inputs        {ports_in {n_* s_*}}
+    all_endpoints      {all {}}
 }
 
 proc class_paths {kind patterns delay corner} {
@@ -58,6 +60,9 @@ proc class_paths {kind patterns delay corner} {
             set ports [get_ports -quiet -filter "direction == output" $patterns]
             return [find_timing_paths -path_delay $delay -scene $corner -to $ports -group_path_count 1]
         }
+        all {
+            return [find_timing_paths -path_delay $delay -scene $corner -group_path_count 1]
+        }
         ports_in {
             set ports [get_ports -quiet -filter "direction == input" $patterns]
             return [find_timing_paths -path_delay $delay -scene $corner -from $ports -group_path_count 1]
@@ -75,7 +80,11 @@ foreach {name spec} $classes {
     foreach delay {max min} corner {slow fast} {
         set paths [class_paths $kind $patterns $delay $corner]
         if {![llength $paths]} { error "class $name has no timed path at $corner" }
+        # one path for each path group: the worst of them
         set path [lindex $paths 0]
+        foreach other $paths {
+            if {[get_property $other slack] < [get_property $path slack]} { set path $other }
+        }
         lappend values [get_property $path slack]
         if {$delay eq "max"} {
             set worst "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"

@@ -111,6 +111,18 @@ set channel [expr {($lane_area / $density + 2 * $macro_halo * ($column_height + 
     - 2 * $macro_width * $upper_rows) / $core_height}]
 set channel [expr {ceil($channel / $site_width) * $site_width}]
 set west_width [expr {ceil($regs_area / $density / $core_height / $site_width) * $site_width}]
+# a revision built again from synthesis keeps the columns of the floorplan report that it names
+# (FLOORPLAN_COLUMNS: the 870 MHz layout's for the 1 GHz grade), so that its macros and pins stand
+# where that layout has them
+if {[info exists ::env(FLOORPLAN_COLUMNS)]} {
+    set file [open $::env(FLOORPLAN_COLUMNS)]
+    set text [read $file]
+    close $file
+    if {![regexp {west ([0-9.]+) um \(register file [0-9.]+ um2\), center [0-9.]+ um, lane [0-9.]+ um, channel ([0-9.]+) um} \
+            $text -> west_width channel]} {
+        error "$::env(FLOORPLAN_COLUMNS) gives no column widths"
+    }
+}
 set lane_width [expr {2 * $macro_width + $channel}]
 set center_width [expr {$core_width - $west_width - 4 * $lane_width}]
 

@@ -10,6 +10,28 @@ the five revisions, the 900f bench, the equivalence proofs of the 900f and
 900m netlists and the cycle comparison, and exited 0 after 94 minutes
 (5,647 s). Output: ``reports/signoff/s16.txt``.
 
+The excerpt's first line, ``SIGNOFF PARTIAL dab_engine-900f ... 5
+passed``, is the first step of ``make signoff``: ``make feco-bench``, the
+sign-off command on the 900f configuration with ``--only
+lock,design,bench,mutants,coverage``, which runs the patched copy's bench
+runs, its coverage and its mutants (the function checks of the 900f copy).
+It stood in continuous integration until release 1.2, which moved it into
+``make signoff`` to keep CI within its time and gave CI the 900m copy's
+bench in its place. Being a run with ``--only``, its verdict is PARTIAL by
+design; the step passes on exit 0 with that verdict and no failed check.
+The whole 900f sign-off follows later in the same run.
+
+The excerpt's first line, ``SIGNOFF PARTIAL dab_engine-900f ... 5
+passed``, is the first step of ``make signoff``: ``make feco-bench``, the
+sign-off command on the 900f configuration with ``--only
+lock,design,bench,mutants,coverage``, which runs the patched copy's bench
+runs, its coverage and its mutants (the function checks of the 900f copy).
+It stood in continuous integration until release 1.2, which moved it into
+``make signoff`` to keep CI within its time and gave CI the 900m copy's
+bench in its place. Being a run with ``--only``, its verdict is PARTIAL by
+design; the step passes on exit 0 with that verdict and no failed check.
+The whole 900f sign-off follows later in the same run.
+
 .. code-block:: text
 
    SIGNOFF PASS dab_engine-870: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -1,4 +1,22 @@
 name,figure,value
+dab_engine-1000,bench_cycles,34925
+dab_engine-1000,bench_drain_cycles_max,1023
+dab_engine-1000,bench_sample_rate_pct,99.67
+dab_engine-1000,bench_single_drain_cycles_max,1023
+dab_engine-1000,bench_single_sample_rate_pct,99.65
+dab_engine-1000,cell_area_um2,13466.2
+dab_engine-1000,core_area_um2,44643.7
+dab_engine-1000,die_area_um2,46873.6
+dab_engine-1000,excepted_endpoints,2472
+dab_engine-1000,exceptions,12
+dab_engine-1000,hold_slack_ns,0.014342
+dab_engine-1000,max_delays_ns,11
+dab_engine-1000,period_ns,1
+dab_engine-1000,power_mw,121.931
+dab_engine-1000,setup_slack_ns,0.042185
+dab_engine-1000,synth_cells,73482
+dab_engine-1000,timed_endpoints,72428
+dab_engine-1000,wire_length_um,653528
 dab_engine-870,bench_cycles,34925
 dab_engine-870,bench_drain_cycles_max,1023
 dab_engine-870,bench_sample_rate_pct,99.67

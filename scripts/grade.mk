@@ -9,7 +9,7 @@ GRADE_STAGE := 15_spare
 GRADE_PERIOD_NS := 1.0
 
 .PHONY: grade grade-source grade-place grade-route grade-eco grade-checks grade-checks-bad grade-spare-bad \
-	grade-equiv grade-equiv-bad grade-picture
+	grade-equiv grade-equiv-bad grade-picture grade-classes
 
 # the stages of the released flow, run by a sub-make on the grade's folder and settings; a stage
 # runs again only when its inputs' content changes, so a call on a built folder only checks
@@ -25,13 +25,13 @@ $(GRADE)/design.json: $(MECO_SRC)/applied design.json scripts/patched_design.py
 
 # placement, for judging; routing through the final stage; the ECO rounds, judged by the grade's
 # sign-off slack; and the spares, which end the layout
-grade-place: $(MECO_SRC)/applied
+grade-place: $(MECO_SRC)/applied $(FLOW)/2_floorplan/$(DESIGN).odb
 	$(grade_make) place
 
-grade-route: $(MECO_SRC)/applied
+grade-route: $(MECO_SRC)/applied $(FLOW)/2_floorplan/$(DESIGN).odb
 	$(grade_make) final
 
-grade-eco: $(MECO_SRC)/applied $(GRADE)/design.json
+grade-eco: $(MECO_SRC)/applied $(GRADE)/design.json $(FLOW)/2_floorplan/$(DESIGN).odb
 	$(grade_make) eco
 
 grade: $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb
@@ -39,8 +39,10 @@ grade: $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb
 ifneq ($(GRADE),1000)
 # the files that other targets read from the grade's layout, made by the sub-make, which leaves a
 # built file and its date alone, so that what depends on it is made again only when it changes
-$(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb: FORCE | $(MECO_SRC)/applied $(GRADE)/design.json
+$(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb: FORCE | $(MECO_SRC)/applied $(GRADE)/design.json \
+	    $(FLOW)/2_floorplan/$(DESIGN).odb
 	$(grade_make) spare
+$(FLOW)/2_floorplan/floorplan.rpt: $(FLOW)/2_floorplan/$(DESIGN).odb ;
 $(addprefix $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN),.def .v .spef .gds) \
 	$(addprefix $(GRADE_FLOW)/$(GRADE_STAGE)/,clock.rpt chains.txt): $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb ;
 
@@ -83,8 +85,42 @@ grade-equiv-bad: grade
 	python3 tests/cases/break_netlist.py $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).v $(EQUIV)/grade_broken.v apb_pready
 	$(call equivalence_differs,$(EQUIV)/grade_broken,$(EQUIV)/grade_broken.v,$(GRADE_FLOW)/1_synth/stages,$(CHANNELS_PER_CYCLE),$(MECO_RTL))
 
-# the layout picture of the grade
+# the layout picture of the grade by unit, its routed track usage with the global router's crowded
+# edges, the worst path of each class at placement, after the tree and routed, and the layers of
+# its long nets
 grade-picture: grade
 	$(PYTHON_EXE) scripts/design_picture.py $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).def doc/layout_1000.png $(LEFS)
+	$(PYTHON_EXE) scripts/congestion_map.py $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).def \
+	    $(GRADE_FLOW)/9_global_route/congestion.rpt doc/congestion_1000.png $(LEFS)
+
+GRADE_CLASS_STAGES := 7_detail_place 8_cts 12_final
+grade-classes: grade
+	@for stage in $(GRADE_CLASS_STAGES); do \
+	    FLOW_DIR=$(GRADE_FLOW) CORE_PERIOD_PS=1000 CLASS_STAGE=$$stage \
+	        $(call layout,$(GRADE_FLOW)/$$stage/classes.log,flow/class_report.tcl) || exit 1; \
+	    cat $(GRADE_FLOW)/$$stage/classes.rpt; \
+	done
+	python3 scripts/net_layers.py $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).def 100 $(GRADE_FLOW)/$(GRADE_STAGE)/net_layers.rpt
+
+# the grade's interface arcs against the 900m folder's, at each corner, and the comparison seen to
+# fail on a copy of the grade's slow view whose s_drn_valid has lost its timing groups
+grade-arcs: $(HANDOFF)/900m/manifest.sha256 $(HANDOFF)/1000/manifest.sha256 scripts/compare_arcs.py
+	@mkdir -p $(HANDOFF_WORK)/1000
+	@for corner in $(CORNERS); do \
+	    python3 scripts/compare_arcs.py $(HANDOFF)/900m/$(DESIGN)_$$corner.lib $(HANDOFF)/1000/$(DESIGN)_$$corner.lib \
+	        $(HANDOFF_WORK)/1000/arcs_$$corner.txt || exit 1; \
+	done
+
+grade-arcs-bad: $(HANDOFF)/900m/manifest.sha256 $(HANDOFF)/1000/manifest.sha256 scripts/compare_arcs.py
+	@mkdir -p $(HANDOFF_WORK)/bad
+	awk '/pin\("s_drn_valid"\)/ { cut = 1 } cut && /^ *timing\(\) *\{/ { skip = 1 } \
+	    skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	    /pin\("s_val_last"\)/ { cut = 0 } 1' $(HANDOFF)/1000/$(DESIGN)_slow.lib > $(HANDOFF_WORK)/bad/no_arcs.lib
+	test $$(grep -c 'timing()' $(HANDOFF)/1000/$(DESIGN)_slow.lib) -gt $$(grep -c 'timing()' $(HANDOFF_WORK)/bad/no_arcs.lib)
+	! python3 scripts/compare_arcs.py $(HANDOFF)/900m/$(DESIGN)_slow.lib $(HANDOFF_WORK)/bad/no_arcs.lib \
+	    > $(HANDOFF_WORK)/bad/no_arcs.txt
+	grep -m1 "^FAIL: only in $(HANDOFF)/900m/$(DESIGN)_slow.lib: ('s_drn_valid'" $(HANDOFF_WORK)/bad/no_arcs.txt
+
+.PHONY: grade-arcs grade-arcs-bad
 
 .DEFAULT_GOAL := $(grade_goal)

@@ -13,6 +13,9 @@ export FLOW_DIR := $(FLOW)
 export CORE_PERIOD_PS := 1000
 export SETUP_MARGIN_PS := 12
 export HOLD_MARGIN_PS := 15
+# the macro columns, and so the macros and pins, of the 870 MHz floorplan
+export FLOORPLAN_COLUMNS := build/flow/2_floorplan/floorplan.rpt
+$(FLOW)/2_floorplan/inputs.sha256: $(FLOORPLAN_COLUMNS)
 # ECO rounds on the routed layout, judged by the grade's own sign-off slack
 ECO_CONFIG := signoff/$(DESIGN)_1000.toml
 ECO_SIGNOFF := build/signoff/eco_1000

@@ -7,7 +7,10 @@ spare_goal := $(.DEFAULT_GOAL)
 # the 900s revision, others for a revision of its own (scripts/grade_settings.mk)
 SPARE_START ?= 14_feco
 SPARE_CHAINS ?= $(SPARE_START)
+# (the stitched chain report has its rule in scripts/feco.mk)
+ifneq ($(SPARE_CHAINS),6_scan_stitch)
 $(FLOW)/$(SPARE_CHAINS)/chains.txt: $(FLOW)/$(SPARE_CHAINS)/$(DESIGN).odb ;
+endif
 $(FLOW)/15_spare/inputs.sha256: flow/spare.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/$(SPARE_START)/$(DESIGN).odb \
 	$(FLOW)/$(SPARE_CHAINS)/chains.txt
 
