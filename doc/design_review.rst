@@ -275,7 +275,7 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - The cycle comparison (``make cycles-check``: 34,925 cycles on the
        grade's RTL and netlist at 1.0 ns) and the equivalence proof of the
        grade's netlist against the twice-patched RTL (``make grade-equiv``),
-       run ``k03``.
+       run ``k04``.
    * - G3
      - high
      - A per-kind reach rule or 5%-of-1 ns tree bars written into the shared

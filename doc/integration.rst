@@ -9,17 +9,20 @@ Ports, beats and registers are specified in the interface document.
 Revisions
 ---------
 
-Five revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
+Six revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
 revisions, and the cluster takes the one of its speed bin. Release 1.1 adds
 the 900f revision, the 900 MHz revision with the read-and-clear counters
 (``COUNTER_RC``) made by a functional ECO on its layout. Release 1.2 adds
 the 900s revision, the 900f layout with spare cells in its base layers, and
 the 900m revision, a metal-only change on the 900s layout that adds
-``DRAINING`` to ``STATUS`` with those spares alone. All five have the same
-outline, pins, macro placement and clock tree, which the sign-off
-configurations of the four later revisions check (their ``[frozen]``
-tables: against the 870 MHz layout, and for 900m against the 900s layout
-with its base layers kept). The 870 MHz and 900 MHz revisions have the same
+``DRAINING`` to ``STATUS`` with those spares alone. Release 1.3 adds the
+1 GHz grade, revision 1000: the 900m function implemented again from
+synthesis at 1.0 ns, so that it differs from 900m in speed alone. All six
+have the same outline, pins, pin order and macro placement, and the first
+five the same clock tree, which the sign-off configurations of the later
+revisions check (their ``[frozen]`` tables: against the 870 MHz layout,
+for 900m against the 900s layout with its base layers kept, and for 1000
+against the 870 MHz layout for pins, pin order, outline and ports). The 870 MHz and 900 MHz revisions have the same
 netlist function, and so have 900f and 900s. Software tells the revisions
 apart by ``ID``.
 
@@ -64,6 +67,15 @@ apart by ``ID``.
      - The 900s base layers unchanged; 17 spares connected (59 pin
        connections changed), three spare flops renamed in place as the
        ``DRAINING`` register and its synchronizer
+   * - 1000
+     - 0x0DAB0003
+     - 1,000.0 ps
+     - ``build/flow_1000/15_spare``
+     - The 900m function placed and routed anew in the 870 MHz floorplan
+       (86,311 cells before spares), its own clock tree (mean insertion
+       383.2 ps at SS in the flow's report, 387.4 ps by the sign-off
+       command), and 96 spare clusters (1,440 cells) with every register
+       within 20 um of a spare of each kind
 
 Hand-off views
 --------------
@@ -77,8 +89,10 @@ its views (``build/flow/views``), ``build/handoff/900`` from the ECO layout
 ``build/handoff/900s`` from the spare stage's layout
 (``build/flow/15_spare``, views in ``build/flow/views_900s``) and
 ``build/handoff/900m`` from the metal-only change's layout
-(``build/flow/16_meco``, views in ``build/flow/views_900m``). The
-folders hold the same files. The 900 MHz folder also holds the ECO in
+(``build/flow/16_meco``, views in ``build/flow/views_900m``), and
+``build/handoff/1000`` from the grade's spare stage
+(``build/flow_1000/15_spare``, views in ``build/flow_1000/views_1000``).
+The folders hold the same files. The 900 MHz folder also holds the ECO in
 ``eco/``: the round script (``eco.tcl``), its repair step
 (``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). The 900f
 folder holds its own in ``eco/``: the RTL patch (``900f.patch``), the round
@@ -88,7 +102,8 @@ stage's script (``spare.tcl``) and the 900f patch, and the 900m folder the
 stage's script (``meco.tcl``), the netlist change (``meco_edit.tcl``), the
 log of its rounds, the list of every connection that it changed
 (``connections.rpt``) and both patches. Both hold the spare map (see
-"Spare cells"). A folder is
+"Spare cells"). The 1000 folder holds its spare map and both patches,
+which give its function, in ``eco/``. A folder is
 rebuilt from a checkout with ``make handoff``, which builds every stage that
 it needs first.
 
@@ -138,7 +153,8 @@ The project's constraints take the port budgets from the mean clock arrival
 at the block's registers, through a Tcl file of the sign-off command
 (``/opt/signoff/sdc.tcl``) that the integrator does not have. The hand-off
 SDC of a mode is the same set of constraints as the timer reads it on the
-routed block after the tree: the revision's period (1149.4 ps or 1111.1 ps),
+routed block after the tree: the revision's period (1149.4 ps, 1111.1 ps
+or 1000 ps),
 clocks propagated, and every port delay a number with a named reference
 register (``-reference_pin``). In a timer run of one corner the project's
 SDC takes the register nearest that corner's own mean arrival, which is not
@@ -212,14 +228,60 @@ KLayout, and it compares the abstract's outline and pin shapes with the
 layout's DEF. ``make handoff-check-bad`` shows each of these, and the SDC
 comparison, failing on a broken copy.
 
+The 1 GHz grade's arcs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's clock tree and port registers are its own, so its interface
+arcs differ from those of the 900m folder, against which a cluster of the
+900 MHz bin was balanced. ``make grade-arcs`` compares the two folders'
+views arc by arc, at the first entry of each table (smallest slew and
+load), NEW - OLD in ps; both hold the same 652 pins and the same arcs
+(run ``k04``):
+
+.. list-table:: Grade (1000) less 900m, median and range
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - Clock tree paths (``max_clock_tree_path``, both clocks)
+     - +20 to +25 (+10 to +37)
+     - +13 to +16 (+5 to +24)
+     - +11 (+6 to +17)
+   * - Clock to output (``rising_edge``, all outputs)
+     - +22 (-232 to +124)
+     - +15 (-150 to +79)
+     - +11 (-103 to +53)
+   * - Setup (``setup_rising``, all inputs)
+     - -16 (-173 to +107)
+     - -12 (-112 to +70)
+     - -9 (-77 to +49)
+   * - Hold (``hold_rising``, all inputs)
+     - +15 (-97 to +74)
+     - +11 (-65 to +46)
+     - +8 (-48 to +34)
+
+At SS the north outputs' clock-to-output moves by a median of +20.1 ps
+(-60.2 to +99.2 ps over 262 arcs) and the south outputs' by +25.1 ps
+(-17.6 to +55.0 ps); the widest changes are APB pins, on the 10 ns clock
+(``apb_pready`` -232 ps, ``apb_pslverr`` +124 ps). The core clock's tree
+is about 10 ps later than the 870 MHz layout's in the flow's report and
+its arcs about 20 ps later at SS, so a cluster that takes the grade in
+place of 900m balances its tree against the grade's own views, which hold
+the outputs within their 40% and 50% budgets at 1.0 ns. The views'
+``minimum_period`` of ``core_clk`` falls by 49 ps at SS (median of both
+clocks' entries), as the grade is faster.
+
 Pin orders
 ----------
 
 The floorplan script places every pin; its lists are the pin orders. The
 floorplan's pin report gives each revision's pin order file,
 ``doc/pin_order_870.csv``, ``doc/pin_order_900.csv``,
-``doc/pin_order_900f.csv``, ``doc/pin_order_900s.csv`` and
-``doc/pin_order_900m.csv``, with each pin's
+``doc/pin_order_900f.csv``, ``doc/pin_order_900s.csv``,
+``doc/pin_order_900m.csv`` and ``doc/pin_order_1000.csv``, the same order
+throughout, with each pin's
 edge, position along the edge, direction, layer and center in um.
 ``make pin-order`` writes them again and checks every pin against the
 revision's DEF, and ``make handoff`` refuses a file that the report no
@@ -268,7 +330,11 @@ master, the lower left corner of its place in um and its orientation. The
 A cluster ``k`` is ``spare_<k>_*``, with two scan flops (SDFHx1), two NAND2,
 two NOR2, two inverters, two BUFx6f, an AOI22, an OAI22, an XOR2 and the
 tie cells that drive its tie nets ``spare_<k>_lo`` and ``spare_<k>_hi``.
-Every register lies within 20 um of a cluster.
+Every register lies within 20 um of a cluster. The 1000 folder's map lists
+the grade's own 96 clusters (1,440 cells, named as above), laid so that
+every register lies within 20 um of the nearest spare of each kind (19.47
+um at most, OAI22; run ``k02``), where the 900s layout meets 20 um to a
+cluster only.
 
 Every spare, tie cell and tie net is ``dont_touch``, so that no repair of a
 later stage takes them. A metal-only change clears ``dont_touch`` on the
@@ -281,14 +347,16 @@ sinks of a clock tree and are in no chain. A gate's inputs wait at the
 level that passes one rewired input (NAND2 high; NOR2, XOR2, inverter and
 buffer low; AOI22 A high and B low; OAI22 A low and B high). A timer lists
 the unused spare flops as unclocked registers (172 in 900s and 169 in 900m,
-the first lines of its ``check_setup``), which is expected; they start no
+the first lines of its ``check_setup``; the 1000 layout's 192 spare flops
+follow the same rule, though no timer run counted them), which is
+expected; they start no
 path and end none.
 
 What the cluster provides
 -------------------------
 
-- ``core_clk`` at up to 870 MHz, or 900 MHz for the 900 MHz and 900f
-  revisions, and
+- ``core_clk`` at up to 870 MHz, 900 MHz for the 900 MHz, 900f, 900s and
+  900m revisions, or 1.0 GHz for the 1000 revision, and
   ``apb_clk`` at up to 100 MHz, asynchronous to each other. The block's
   own trees give a mean insertion delay of 375 ps on ``core_clk`` and
   173 ps on ``apb_clk`` at SS, which the cluster's clock tree balances
@@ -326,36 +394,42 @@ command's figure at that power, fed from the M8 straps.
      - 900f (run ``s12``)
      - 900s (run ``s15``)
      - 900m (run ``s15``)
+     - 1000 (run ``k03``)
    * - Power per engine (estimate)
      - 112.0 mW
      - 114.0 mW
      - 114.0 mW
      - 114.0 mW
      - 114.0 mW
+     - 121.9 mW
    * - of which SRAMs (estimate)
      - 77.0 mW
      - 77.9 mW
      - 77.9 mW
      - 77.9 mW
      - 77.9 mW
+     - 81.0 mW
    * - Power of 48 engines (estimate)
      - 5.38 W
      - 5.47 W
      - 5.47 W
      - 5.47 W
      - 5.47 W
+     - 5.85 W
    * - Static drop in the block
      - 1.28% (8.9 mV)
      - 1.32% (9.2 mV)
      - 1.32% (9.2 mV)
      - 1.32% (9.2 mV)
      - 1.32% (9.2 mV)
+     - 1.76% (12.3 mV)
    * - Left to the cluster grid of the 2% limit
      - 0.72% (5.1 mV)
      - 0.68% (4.8 mV)
      - 0.68% (4.8 mV)
      - 0.68% (4.8 mV)
      - 0.68% (4.8 mV)
+     - 0.24% (1.7 mV)
 
 The SRAM row is the sum of two parts. The SRAMs' typical Liberty views give
 their internal, switching and leakage power on the workload (29.0 mW at
@@ -374,6 +448,13 @@ that switches only on register accesses, and the workload reads no
 ``COUNTER_RC``. The 900s and 900m figures are the same to within
 0.01 mW and 0.01 mV: the 1,290 spare cells never switch, and the 900m
 change adds activity only in the drain register and on ``STATUS`` reads.
+
+The 1000 revision draws 7% more than 900m at its 11% higher clock (the
+plan expected about 121 mW), and its static drop of 1.76% leaves the
+cluster grid 0.24% (1.7 mV) of the 2% limit, far less than the 900 MHz
+bin's 0.68%. The drop rose by a third for 7% more power; where in the new
+placement it comes from was not analysed, and the plan's estimate of about
+1.4% was not met, though the limit is.
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no

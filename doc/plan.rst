@@ -1063,7 +1063,19 @@ layout closes every class, so no class needed one. The testbench, both
 patches and the case data are the locked copies. The grade's netlist is
 proved equal to the twice-patched RTL (``make grade-equiv``), and its
 workload at 1.0 ns gives the 34,925 cycles of every other revision
-(``make cycles-check``).
+(``make cycles-check``, run ``k04``).
+
+Sign-off (run ``k03``). Every layout, timing, power, drop, frozen,
+equivalence and RTL check passes at 1.0 ns with the specification's
+limits: +42.2 ps setup at SS, +14.3 ps hold at FF, 121.9 mW (the plan
+expected about 121 mW) and a static drop of 1.76% (expected about 1.4%;
+limit 2%). The locked bench's ``test=read_clear`` run does not pass at
+1.0 ns on the RTL: it asks for 20 read-and-clears of the sample counter
+that meet a sample event, and a faster core ends its traffic after fewer
+APB reads (18 at 1.0 ns, 24 at 1.1494 ns). That run and the coverage and
+mutant checks that need it stay open in ``signoff/pending``, so the
+grade's verdict is OPEN; the bench is locked, and no change of the design
+can give the run more APB reads without changing its cycles.
 
 RTL freeze
 ----------

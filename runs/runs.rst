@@ -112,6 +112,36 @@ and the sign-off command's output for each sign-off run in
      - 0
      - 87,911
      - 13,371.9
+   * - ``k01``
+     - twice-patched copy at 1.0 ns, 1000, first build
+     - final (columns from its own netlist; replaced)
+     - +34.9
+     - 0
+     - +17.5
+     - 0 (5 edges over 75%)
+     - 0
+     - 86,754
+     - 13,333.2
+   * - ``k01``
+     - twice-patched copy at 1.0 ns, 1000, 870 MHz columns
+     - final, then one ECO round (no change)
+     - +32.6
+     - 0
+     - +17.2
+     - 0 (3 edges over 75%)
+     - 0
+     - 86,311
+     - 13,273.0
+   * - ``k02``
+     - the same, 1000
+     - spares, 96 clusters on a 19 um grid
+     - +32.3
+     - 0
+     - +17.2
+     - --
+     - 0
+     - 87,751
+     - 13,466.2
 
 Sign-off runs
 -------------
@@ -119,7 +149,7 @@ Sign-off runs
 Each is a whole run of the sign-off command on a routed GDS. Partial runs
 that decided something (``e01``, ``e02``, ``m01``) are in their own
 records, and so are the runs of the project's own checks (``g01``,
-``h01`` to ``h04``) and of the 900f and 900m benches (``b01``, ``b02``).
+``h01`` to ``h04``, ``k04``) and of the 900f and 900m benches (``b01``, ``b02``).
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +262,21 @@ records, and so are the runs of the project's own checks (``g01``,
      - --
      - +25.4, +25.4
      - +15.3, +15.3
+   * - ``k03``
+     - ``k01``, 1000, first build
+     - FAIL, 24 passed
+     - bench, coverage, mutants, gatesim (the locked read_clear run at 1.0 ns), frozen (524 pins 48 nm off)
+     - +46.1
+     - +16.9
+   * - ``k03``
+     - ``k02``, 1000, ``--record``
+     - OPEN, 25 passed
+     - bench, coverage, mutants, gatesim, all on the pending list (the locked read_clear run at 1.0 ns)
+     - +42.2
+     - +14.3
+   * - ``k05``
+     - ``k02``, 1000, ``--release``
+     - FAIL, 26 passed
+     - bench, coverage, mutants, gatesim (the open items)
+     - +42.2
+     - +14.3

@@ -12,7 +12,9 @@ counters and a new identifier, made by a functional ECO on the 900 MHz
 layout. Release 1.2 adds the 900s revision, the 900f layout with spare cells
 in its base layers, and the 900m revision, a metal-only change on it that
 adds the `DRAINING` status bit and a new identifier with those spares
-alone.
+alone. Release 1.3 adds revision 1000, the 1 GHz grade: the 900m function
+implemented again from synthesis at 1.0 ns in the same outline, macro
+columns and pin order, with spares in its base.
 
 ![routed layout by unit](doc/layout_design.png)
 
@@ -30,34 +32,49 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.2, commit `90a1c44`.** All five revisions are signed
-off. `make signoff` in a fresh clone of that commit with an empty build
-folder rebuilt every layout in 94 minutes and gave SIGNOFF PASS for the 870 MHz revision
-(`build/flow/12_final`), the 900 MHz revision (`build/flow/13_eco`), the
-900f revision (`build/flow/14_feco`), the 900s revision
-(`build/flow/15_spare`) and the 900m revision (`build/flow/16_meco`), with
-the own checks, the equivalence proofs of the 900f and 900m netlists and the
-gate-level cycle comparison passing, and the 870, 900 and 900f figures those
-of release 1.1 (run `s16`). `signoff run --release` passed on the 900s and
-900m revisions (run `s17`). Closed at this release: spare cells in the
-900f layout's base layers (runs `f02`, `s15`), the `DRAINING` status bit
-and the new `ID` as a second patch and a metal-only change that uses only
-those spares (runs `b02`, `f03`, `s15`), the design review's S1 to S7, and
-the README's and integration notes' lists of revisions. Open: what the
-sign-off runs estimate or leave out (`runs/s08_signoff_900.rst`), the reach
-to the nearest spare of one kind, which exceeds 20 um for six kinds (up to
-21.90 um for OAI22; the 20 um target is met to a cluster, `runs/f02_spare_cells.rst`),
-and the mutant survivors, 8, 10, 20, 100 and 108 on release 1.0's sources
-and 8, 10, 100 and 108 on both patched copies, of which 108 gives the
-design's outputs from every start state in two-state simulation
-(`runs/m01_mutants_bench.rst`, `runs/s12_signoff_900f.rst`).
-`signoff/pending` is empty.
+**Status: release 1.3, commit `f3b646d` (run `s18`, see below).** Revision
+1000 is built by its stages from committed files (`make grade`,
+`build/flow_1000`) in the 870 MHz layout's outline, macro columns and pin
+order. Its netlist is proved equal to the twice-patched RTL, its workload
+gives 34,925 cycles at gate level at 1.0 ns, and every register lies within
+20 um of the nearest spare of each kind (19.47 um at most). Its sign-off
+at 1.0 ns with the specification's limits passed every layout, timing,
+power, drop, frozen, equivalence and RTL check (+42.2 ps setup, +14.3 ps
+hold), but its verdict is **SIGNOFF OPEN**, not PASS, and `--release`
+fails (runs `k03`, `k05`): the locked bench's `test=read_clear` run fails
+at 1.0 ns on the RTL itself (18 read-and-clears of `COUNTER_RC[0]` met a
+sample event, the run asks for 20; 24 met one at 1.1494 ns), which fails
+the bench, gate-level, coverage and mutant items that need it. The bench is
+locked for this release, so these five items stand in `signoff/pending`
+with that reason. 1.0 GHz itself is met: no frequency miss is pending.
 
+The five released revisions repeat their release 1.2 figures. Closed at
+this release: the grade's plan section, the design review's G1 to G4, the
+grade's layout, spares, proof, cycles, own checks with their bad inputs
+and hand-off folder (runs `k01` to `k04`), the 900m ECO share's cause
+(below), the first line of run `s16`'s excerpt (explained in
+`runs/s16_release_1_2.rst`), and a bad input of its own for the cycle
+comparison's exclusion of unused spare flops (`make cycles-spare-bad`).
+Open: the five read_clear items of revision 1000 (`signoff/pending`), what
+the sign-off runs estimate or leave out (`runs/s08_signoff_900.rst`), the
+900s layout's reach to the nearest spare of one kind, which exceeds 20 um
+for six kinds (up to 21.90 um for OAI22; the 20 um target is met to a
+cluster, `runs/f02_spare_cells.rst`), the grade's static drop of 1.76%,
+which leaves the cluster grid 0.24% of the 2% limit, and the mutant
+survivors, 8, 10, 20, 100 and 108 on release 1.0's sources and 8, 10, 100
+and 108 on both patched copies, of which 108 gives the design's outputs
+from every start state in two-state simulation
+(`runs/m01_mutants_bench.rst`, `runs/s12_signoff_900f.rst`).
+
+Release 1.2 is commit `90a1c44` (the 900s and 900m revisions, runs `s16`
+and `s17`).
 Release 1.1 is commit `bbc7f57` (the 900f revision, runs `s13` and `s14`).
 Release 1.0 is commit `669ba34` (870 MHz and 900 MHz revisions, run
-`s10`). Its RTL, bench and scripts are unchanged in this release, so it
-rebuilds from `rtl/` and `tb/` as recorded, and releases 1.1 and 1.2 from
-the patches in `eco/` applied to copies of them.
+`s10`). Its RTL and bench are unchanged in this release, so it rebuilds
+from `rtl/` and `tb/` as recorded, and releases 1.1 to 1.3 from the patches
+in `eco/` applied to copies of them. The stage scripts gained the grade's
+settings, which the released stages do not read: rebuilt, they give the
+same DEFs (run `k01`).
 
 The RTL is frozen at commit `93ba829`, and the outline was fixed at the
 freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
@@ -65,26 +82,26 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures from the release 1.2 run `s16` (commit `90a1c44`), which repeats release 1.1's `s13` for the 870 MHz, 900 MHz and 900f revisions and `s15` for the 900s and 900m revisions.
+Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18` repeats; those of revision 1000 from runs `k01` to `k04`.
 
-| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision |
-|---|---|---|---|---|---|---|
-| Core clock | 870 MHz, then 900 MHz by ECO; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold |
-| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell added, removed, moved or resized; base layers of 900s kept |
-| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) |
-| Spare cells | every register within 20 um of a cluster | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map |
-| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 |
-| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% |
-| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) |
-| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% |
-| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% |
+| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) |
+|---|---|---|---|---|---|---|---|
+| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (sign-off OPEN: the locked bench's read_clear run, see Status) |
+| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) |
+| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) |
+| Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind |
+| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2, same outline, macros and pins |
+| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns |
+| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns |
+| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% |
+| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% |
 | Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) |
-| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) |
-| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added |
-| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops |
-| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) |
-| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | open at 1.0 ns (needs the read_clear run); the 900m copy's figures stand for its RTL |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | open at 1.0 ns (the same); the 900m copy's figures stand for its RTL |
+| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps |
+| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain |
+| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) |
+| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
 
 The sign-off runs are recorded in `runs/`, with the figures of the last
 recorded runs in `runs/signoff.csv`. The sizes per unit and the reasons why
@@ -99,18 +116,33 @@ grid over the band of rows above the macros, the center, the lane channels
 and the register file's column, which brings every register within 19.33 um
 of a cluster.
 
+![routed layout of the 1 GHz grade by unit](doc/layout_1000.png)
+
+The grade's routed layout with its spares (run `k02`, `make
+grade-picture`), coloured by unit as above: the same macros, pins and clock
+trunk as the 870 MHz layout, every cell placed anew.
+
+![routed track usage of the 1 GHz grade](doc/congestion_1000.png)
+
+Routed track usage of the grade in 4 um bins over M2 to M7 (run `k01`,
+`scripts/congestion_map.py`), dark blue for none to red for 90% and more,
+macros outlined grey; the global router's three gcell edges over their
+adjusted capacity, each with free tracks, are ringed white at the foot of
+lane 1's gradient macro, and the busiest bins lie under the south pins.
+
 ## Hand-off
 
 `make handoff` writes one folder per revision under `build/handoff` (GDS,
 LEF abstract, Liberty at SS, TT and FF, flat netlists with and without
 physical cells, SPEF, a stand-alone SDC per mode and corner, the pin order, the ECO
 of every revision after the first, the map of the free spare cells for the
-900s and 900m revisions, and a manifest with checksums and the commit):
-`870`, `900`, `900f`, `900s` and `900m`. `doc/integration.rst` describes the
+900s, 900m and 1000 revisions, and a manifest with checksums and the
+commit): `870`, `900`, `900f`, `900s`, `900m` and `1000`. `doc/integration.rst` describes the
 folders, the `ID` of each revision, the pin orders (`doc/pin_order_870.csv`,
 `doc/pin_order_900.csv`, `doc/pin_order_900f.csv`, `doc/pin_order_900s.csv`,
-`doc/pin_order_900m.csv`), the spare map and its use, power and drop, and
-what the cluster provides.
+`doc/pin_order_900m.csv`, `doc/pin_order_1000.csv`), the spare map and
+its use, power and drop, the grade's interface arcs against the 900m
+views, and what the cluster provides.
 
 ## Building
 
@@ -129,11 +161,19 @@ make meco         # the 900m revision: the twice-patched copy, its synthesis, an
 make meco-runs    # the twice-patched copy's changed runs in the simulator
 make meco-bench-bad               # those runs on wrong patches, which they must fail
 make meco-equiv   # the 900m netlist proved equal to the twice-patched RTL
+make grade        # revision 1000, the 1 GHz grade: every stage in build/flow_1000, ECO rounds and spares
+make grade-place  # the grade through detailed placement, for judging
+make grade-checks # the own checks on the grade's layout (grade-checks-bad: each on its bad input)
+make grade-spare-bad              # the grade's spare stage on the 900s grid, at which it must stop
+make grade-equiv  # the grade's netlist proved equal to the twice-patched RTL (grade-equiv-bad: a fault found)
+make grade-classes                # worst path of each class at placement, after the tree and routed; long-net layers
+make grade-arcs   # the grade's hand-off arcs against the 900m folder's (grade-arcs-bad: a cut view)
 make handoff      # every revision's hand-off folder, each with its manifest
 make handoff-check                # every hand-off view read back, the abstract against the layout
 make own-checks STAGE=12_final    # scan shift, reset, SLVT share, floorplan, clock trees
 make own-checks-bad               # each own check on its bad input, which it must fail
 make cycles-check # the workload on each revision's RTL and final netlist, with one cycle count
+make cycles-spare-bad             # the cycle probe on a renamed and on a clocked spare flop, which must fail
 make size-report  # cells, flops and area per unit
 make design-picture               # the picture above
 ```
@@ -145,8 +185,12 @@ constraint, macro and supply checks, the equivalence proof of that netlist
 against the RTL, the early sign-off run on the placed design, and the
 floorplan and scan check. The same checks on the 900f revision's patched
 copy run in `make signoff`, which keeps continuous integration within
-about 20 minutes (905 s in a fresh clone at the release 1.2 commit, run
-`s16`).
+about 20 minutes (1,073 s in a fresh clone with an empty HOME at the
+release 1.3 commit, run `s18`).
+
+`make signoff` counts the sign-off command's exit status: revision 1000's
+verdict is OPEN, which exits 0, since its only failed items are on the
+pending list; the step's line in the output shows the verdict.
 
 Run one `make` call at a time in a build folder (one call with `-j` is
 safe): two calls side by side rewrite the same stage's input checksum file,
@@ -181,7 +225,13 @@ the spares together. The 900m revision is signed off with
 (`build/meco/design.json`, from `eco/900f.patch` and `eco/900m.patch`), its
 synthesis and the layout of `build/flow/16_meco`, with a `[frozen]` table
 against the 900s layout that keeps the base layers, and the three spare
-flops that became registers under except with both their names. The checks that the sign-off
+flops that became registers under except with both their names. Revision
+1000 is signed off with `signoff/dab_engine_1000.toml`, which includes the
+specification's limits at 1.0 ns (`signoff/dab_engine_1000.limits.toml`)
+and reads the twice-patched copy's design description with the core clock
+at 1.0 ns (`build/grade/design.json`), its synthesis at 1.0 ns and the
+layout of `build/flow_1000/15_spare`, with a `[frozen]` table against the
+870 MHz layout that keeps pins, pin order, outline and ports. The checks that the sign-off
 command does not make are the project's own (`make own-checks`,
 `make cycles-check`, `make handoff-check`), and each is seen to fail on a
 bad input (`make own-checks-bad`, `make handoff-check-bad`).
