@@ -280,3 +280,9 @@ records, and so are the runs of the project's own checks (``g01``,
      - bench, coverage, mutants, gatesim (the open items)
      - +42.2
      - +14.3
+   * - ``s18``
+     - ``make signoff``, six revisions, clean checkout of ``f3b646d`` (release 1.3)
+     - PASS, PASS, PASS, PASS, PASS, OPEN
+     - 1000: bench, coverage, mutants, gatesim, all pending (the locked read_clear run at 1.0 ns)
+     - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2
+     - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3

@@ -32,7 +32,13 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.3, commit `f3b646d` (run `s18`, see below).** Revision
+**Status: release 1.3, commit `f3b646d`.** `make signoff` in a fresh clone
+of that commit with an empty build folder rebuilt every layout of the six
+revisions in 149 minutes and exited 0 (run `s18`): SIGNOFF PASS for the
+870, 900, 900f, 900s and 900m revisions with their release 1.2 figures,
+SIGNOFF OPEN for revision 1000 (below), and the own checks, the three
+equivalence proofs and the cycle comparison (34,925 cycles in 11 runs)
+passing on all. Revision
 1000 is built by its stages from committed files (`make grade`,
 `build/flow_1000`) in the 870 MHz layout's outline, macro columns and pin
 order. Its netlist is proved equal to the twice-patched RTL, its workload
