@@ -41,12 +41,17 @@ include scripts/handoff.mk
 
 .PHONY: synth synth-cpc2 floorplan pdn scan-swap global-place scan-stitch detail-place place \
 	cts global-route detail-route route fill final gds eco views views-900 signoff \
-	ci ci-flow flow-check flow-check-bad floorplan-check floorplan-check-bad ir-report layout-picture \
+	lock ci ci-flow flow-check flow-check-bad floorplan-check floorplan-check-bad ir-report layout-picture \
 	routed-picture design-picture size-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
-# the steps of continuous integration in order, each with its time
-CI_STEPS := bench meco-bench ci-flow equiv early floorplan-check
+# the steps of continuous integration in order, each with its time: the lock first, and the benches
+# of the released RTL, of the twice-patched copy at 1.1494 ns and of the grade at 1.0 ns
+CI_STEPS := lock bench meco-bench grade-bench ci-flow equiv early floorplan-check
+# the project's locked files and pending rows against the specification's lock
+lock:
+	signoff lock
+
 ci:
 	@for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
@@ -190,6 +195,8 @@ $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 signoff: final eco feco spare meco grade
 	@failed=""; \
 	$(MAKE) --no-print-directory feco-bench || failed="$$failed bench-900f"; \
+	$(MAKE) --no-print-directory patch-check || failed="$$failed patch-check"; \
+	$(MAKE) --no-print-directory read-clear-periods || failed="$$failed read-clear-periods"; \
 	signoff run signoff/$(DESIGN).toml || failed="$$failed sign-off-870"; \
 	$(MAKE) --no-print-directory own-checks STAGE=12_final || failed="$$failed own-checks-870"; \
 	signoff run signoff/$(DESIGN)_900.toml || failed="$$failed sign-off-900"; \
@@ -327,3 +334,4 @@ include scripts/feco.mk
 include scripts/spare.mk
 include scripts/meco.mk
 include scripts/grade.mk
+include scripts/read_clear.mk

@@ -531,7 +531,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
        query_blocked_until = -1;
        commit(info(segment, 1));
        while (drain_next < drain_start + 300 + phase)
-@@ -1068,11 +1135,556 @@
+@@ -1068,11 +1135,573 @@
      expect_commits(1);
    endtask
  
@@ -797,10 +797,19 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
 +        while (drain_next < drain_start + 1024 * (window + 1) && $realtime < watchdog_us * 1000.0)
 +          @(negedge core_clk);
 +      end
-+      for (int k = 0; !traffic_done; k++) begin
-+        read_clear(order[k % 14], data, error, waits);
-+        if (error)
-+          fail($sformatf("COUNTER_RC[%0d] refused in traffic", order[k % 14]));
++      begin
++        // SAMPLES back to back while the first window's sample gradient beats flow, then every
++        // counter in turn
++        while (result_next < info(0, 20) && !traffic_done) begin
++          read_clear(0, data, error, waits);
++          if (error)
++            fail("COUNTER_RC[0] refused in traffic");
++        end
++        for (int k = 0; !traffic_done; k++) begin
++          read_clear(order[k % 14], data, error, waits);
++          if (error)
++            fail($sformatf("COUNTER_RC[%0d] refused in traffic", order[k % 14]));
++        end
 +      end
 +      begin
 +        wait_until_done(0, watchdog_us * 0.9);
@@ -813,7 +822,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
 +    check_value_reads(0);
 +    expect_commits(info(0, 0));
 +    report_clears("read_clear");
-+    if (clears_covered[5] < 24 || clears_covered[6] < 8 || clears_with_event[0] < 20)
++    if (clears_covered[5] < 24 || clears_covered[6] < 8 || clears_with_event[0] < 24)
 +      fail($sformatf("too few read-and-clears met an event: %0d LOAD_ERRORS, %0d QUERY_ERRORS on every edge, %0d SAMPLES",
 +                     clears_covered[5], clears_covered[6], clears_with_event[0]));
 +  endtask
@@ -1027,14 +1036,22 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
 +    int segment;
 +    int early;
 +    int late;
++    int request_edge;
++    int offset;
 +    realtime start;
 +
 +    read_clear(7, data, error, waits);
 +    counter_expect(7, 0, "before the drains around a read-and-clear");
 +    early = 0;
 +    late = 0;
-+    for (int offset = 0; offset < 5; offset++) begin
-+      segment = 3 + offset % 4;
++    // the releases run from three core edges before the APB edge that raises the request to three
++    // after it, counted from the access's first edge, one APB cycle earlier, so that the range holds
++    // the clearing cycle at every core period: the release reaches the counter in about as many
++    // edges as the request takes to reach the core
++    request_edge = $rtoi(2.0 * apb_half_ns / period_ns + 0.5);
++    for (int step = 0; step < 7; step++) begin
++      offset = request_edge - 3 + step;
++      segment = 3 + step % 4;
 +      drain_hold_last = 1'b1;
 +      point_outputs(segment);
 +      point_inputs(segment);
@@ -1055,7 +1072,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
 +      fork
 +        read_clear(7, data, error, waits);
 +        begin
-+          @(posedge apb_clk iff (apb_psel && apb_penable));
++          @(posedge apb_clk iff (apb_psel && !apb_penable));
 +          repeat (offset) @(posedge core_clk);
 +          @(negedge core_clk);
 +          drain_hold_last = 1'b0;
@@ -1089,7 +1106,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
      int base;
  
      wait_core_out_of_reset();
-@@ -1087,12 +1699,19 @@
+@@ -1087,12 +1716,19 @@
      read_expect(ADDR_COUNTER + 12'hC, 32'h0);
  
      // unlisted addresses
@@ -1110,7 +1127,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
      // field masks, strobes and access time
      for (int word = 0; word < 12; word++) begin
        apb_write(geometry_address(word), 32'hFFFF_FFFF, 1'b0, 4'hF, 1'b1);
-@@ -1191,20 +1810,25 @@
+@@ -1191,20 +1827,25 @@
      random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
      if (random_state == 0)
        random_state = 1;
@@ -1144,7 +1161,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
        watchdog_us = 240.0;
      $display("run %s seed %0d, core clock %0.4f ns", test_name, seed, period_ns);
  
-@@ -1229,6 +1853,11 @@
+@@ -1229,6 +1870,11 @@
        "reset_core": run_reset_core();
        "reset_apb": run_reset_apb();
        "registers": run_registers();

@@ -441,7 +441,7 @@ diff -ruN a/tb/dab_tb.sv b/tb/dab_tb.sv
      // the dropped geometry must not swap in
      while (!(drain_next >= drain_start + 1024 && load_next >= info(0, 29)))
        @(negedge core_clk);
-@@ -1874,6 +2083,8 @@
+@@ -1891,6 +2100,8 @@
    task automatic finish_bench();
      $display("%0.1f ns %s: %0d sample gradient beats and %0d drain beats checked, %0d errors", $realtime, test_name,
               result_next, drain_next, errors);

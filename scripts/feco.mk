@@ -59,6 +59,8 @@ feco-runs: $(FECO_SRC)/applied
 # flop states: its own busy flags open the gate whenever they hold something to clear, so the run
 # sees it in four states alone, as unknown control outputs after power-on
 FECO_FAULTS := clear_late clear_other drain_clear_event front_end_ungated
+# plusargs added to every run of the wrong copies, such as +period_ns=1.0 for the grade's core clock
+BAD_PLUSARGS ?=
 
 feco-bench-bad: $(FECO_SRC)/applied $(addprefix tests/cases/,$(addsuffix .patch,$(FECO_FAULTS)))
 	@status=0; for fault in $(FECO_FAULTS); do \
@@ -66,7 +68,7 @@ feco-bench-bad: $(FECO_SRC)/applied $(addprefix tests/cases/,$(addsuffix .patch,
 	    patch -s -p1 -d $$copy < tests/cases/$$fault.patch || exit 1; \
 	    for run in $(FECO_RUNS); do \
 	        log=$$copy/$(call feco_log,$$run); \
-	        $(call simulation,$$log,dab_tb,,$$copy/tb/dab_tb.sv tests/reset_x_icg.sv $(addprefix $$copy/,$(RTL) $(SRAM_MODELS)),$$run); \
+	        $(call simulation,$$log,dab_tb,,$$copy/tb/dab_tb.sv tests/reset_x_icg.sv $(addprefix $$copy/,$(RTL) $(SRAM_MODELS)),$$run $(BAD_PLUSARGS)); \
 	        if grep -q '^BENCH FAIL' $$log; then echo "fails as it must: $$fault $$run: $$(grep -m1 ' ERROR ' $$log)"; \
 	        else echo "FAIL: $$fault $$run did not fail, see $$log"; status=1; fi; \
 	    done; \

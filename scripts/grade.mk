@@ -8,8 +8,8 @@ GRADE_CONFIG := signoff/$(DESIGN)_1000.toml
 GRADE_STAGE := 15_spare
 GRADE_PERIOD_NS := 1.0
 
-.PHONY: grade grade-source grade-place grade-route grade-eco grade-checks grade-checks-bad grade-spare-bad \
-	grade-equiv grade-equiv-bad grade-picture grade-classes
+.PHONY: grade grade-source grade-bench grade-place grade-route grade-eco grade-checks grade-checks-bad grade-spare-bad \
+	grade-equiv grade-equiv-bad grade-picture grade-classes grade-drop-map
 
 # the stages of the released flow, run by a sub-make on the grade's folder and settings; a stage
 # runs again only when its inputs' content changes, so a call on a built folder only checks
@@ -22,6 +22,14 @@ grade-source: $(GRADE)/design.json
 $(GRADE)/design.json: $(MECO_SRC)/applied design.json scripts/patched_design.py
 	@mkdir -p $(@D)
 	python3 scripts/patched_design.py --period core_clk=1.0 design.json $(MECO_SRC) $@ $(FECO_RUNS)
+
+# the grade's bench at 1.0 ns, as continuous integration runs it, so that a bench change that falls
+# short at the grade's core clock cannot land unseen
+GRADE_BENCH_OUT := build/signoff/grade_bench
+grade-bench: SIGNOFF_CONFIG := $(GRADE_CONFIG)
+grade-bench: $(GRADE)/design.json
+	@mkdir -p $(dir $(GRADE_BENCH_OUT))
+	$(call signoff_partial,--only lock,design,bench --out $(GRADE_BENCH_OUT),$(GRADE_BENCH_OUT).log)
 
 # placement, for judging; routing through the final stage; the ECO rounds, judged by the grade's
 # sign-off slack; and the spares, which end the layout
@@ -92,6 +100,19 @@ grade-picture: grade
 	$(PYTHON_EXE) scripts/design_picture.py $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).def doc/layout_1000.png $(LEFS)
 	$(PYTHON_EXE) scripts/congestion_map.py $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).def \
 	    $(GRADE_FLOW)/9_global_route/congestion.rpt doc/congestion_1000.png $(LEFS)
+
+# the static drop of both nets as a map, from the voltage and power files that a whole sign-off run
+# of the grade leaves (signoff run signoff/dab_engine_1000.toml); the 900m layout's map from its own
+# run, for comparison
+GRADE_SIGNOFF_DIR ?= build/signoff/$(DESIGN)-1000
+MECO_SIGNOFF_DIR ?= build/signoff/$(DESIGN)-900m
+drop_map = python3 scripts/drop_map.py $(1)/ir/VDD.voltage.csv $(1)/ir/VSS.voltage.csv $(1)/power/instances.tsv \
+	$(2) $(3) 0.7 $(filter %fakeram_256x64.lef %fakeram_256x128.lef,$(LEFS)) > $(4)
+grade-drop-map: grade
+	$(call drop_map,$(GRADE_SIGNOFF_DIR),$(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).def,doc/drop_map_1000.png,$(GRADE_FLOW)/$(GRADE_STAGE)/drop_map.rpt)
+	@cat $(GRADE_FLOW)/$(GRADE_STAGE)/drop_map.rpt
+	$(call drop_map,$(MECO_SIGNOFF_DIR),$(FLOW)/16_meco/$(DESIGN).def,$(GRADE_FLOW)/$(GRADE_STAGE)/drop_map_900m.png,$(GRADE_FLOW)/$(GRADE_STAGE)/drop_map_900m.rpt)
+	@cat $(GRADE_FLOW)/$(GRADE_STAGE)/drop_map_900m.rpt
 
 GRADE_CLASS_STAGES := 7_detail_place 8_cts 12_final
 grade-classes: grade

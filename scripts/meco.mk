@@ -68,7 +68,7 @@ meco_bad = copy=$(MECO_SIM)/$(1); rm -rf $$copy && mkdir -p $$copy && cp -r $(ME
 	test -n "$(MECO_RUNS_$(1))" || { echo "FAIL: no run named for $(1)"; status=1; }; \
 	for run in $(MECO_RUNS_$(1)); do \
 	    log=$$copy/$(call meco_log,$$run); \
-	    $(call simulation,$$log,dab_tb,,$$copy/tb/dab_tb.sv tests/reset_x_icg.sv $(addprefix $$copy/,$(RTL) $(SRAM_MODELS)),$(call meco_args,$$run)); \
+	    $(call simulation,$$log,dab_tb,,$$copy/tb/dab_tb.sv tests/reset_x_icg.sv $(addprefix $$copy/,$(RTL) $(SRAM_MODELS)),$(call meco_args,$$run) $(BAD_PLUSARGS)); \
 	    if grep -q '^BENCH FAIL' $$log; then echo "fails as it must: $(1) $$run: $$(grep -m1 ' ERROR ' $$log)"; \
 	    else echo "FAIL: $(1) $$run did not fail, see $$log"; status=1; fi; \
 	done;

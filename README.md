@@ -174,6 +174,11 @@ make grade-spare-bad              # the grade's spare stage on the 900s grid, at
 make grade-equiv  # the grade's netlist proved equal to the twice-patched RTL (grade-equiv-bad: a fault found)
 make grade-classes                # worst path of each class at placement, after the tree and routed; long-net layers
 make grade-arcs   # the grade's hand-off arcs against the 900m folder's (grade-arcs-bad: a cut view)
+make grade-bench  # the grade's bench at 1.0 ns (the sign-off command's lock, design and bench checks)
+make grade-drop-map               # the static drop map of the grade and of 900m, from their whole sign-off runs
+make read-clear-periods           # the read_clear run of both patched copies at 1.0, 1.1111 and 1.1494 ns, before and after release 1.3.1
+make patch-check  # both patched copies against release 1.3's: RTL byte for byte, bench only in the read_clear run (patch-check-bad)
+make lock         # the project's locked files against the specification's lock
 make handoff      # every revision's hand-off folder, each with its manifest
 make handoff-check                # every hand-off view read back, the abstract against the layout
 make own-checks STAGE=12_final    # scan shift, reset, SLVT share, floorplan, clock trees
@@ -184,9 +189,11 @@ make size-report  # cells, flops and area per unit
 make design-picture               # the picture above
 ```
 
-`make ci` is the test command. It runs the sign-off command's lock, design,
-bench, mutant and coverage checks on release 1.0 and on the newest patched
-copy, that of the 900m revision, the flow through global placement with its
+`make ci` is the test command. It runs the sign-off command's lock check
+first, its lock, design, bench, mutant and coverage checks on release 1.0
+and on the newest patched copy, that of the 900m revision, its lock, design
+and bench checks on the grade's configuration at 1.0 ns (`make
+grade-bench`), the flow through global placement with its
 constraint, macro and supply checks, the equivalence proof of that netlist
 against the RTL, the early sign-off run on the placed design, and the
 floorplan and scan check. The same checks on the 900f revision's patched
