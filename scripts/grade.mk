@@ -25,11 +25,14 @@ $(GRADE)/design.json: $(MECO_SRC)/applied design.json scripts/patched_design.py
 
 # the grade's bench at 1.0 ns, as continuous integration runs it, so that a bench change that falls
 # short at the grade's core clock cannot land unseen
+# (the checks in a variable: a comma in a call's argument would split it)
 GRADE_BENCH_OUT := build/signoff/grade_bench
+GRADE_BENCH_CHECKS := lock,design,bench
 grade-bench: SIGNOFF_CONFIG := $(GRADE_CONFIG)
 grade-bench: $(GRADE)/design.json
 	@mkdir -p $(dir $(GRADE_BENCH_OUT))
-	$(call signoff_partial,--only lock,design,bench --out $(GRADE_BENCH_OUT),$(GRADE_BENCH_OUT).log)
+	$(call signoff_partial,--only $(GRADE_BENCH_CHECKS) --out $(GRADE_BENCH_OUT),$(GRADE_BENCH_OUT).log)
+	@grep -q '^PASS  bench' $(GRADE_BENCH_OUT).log || { echo "FAIL: the grade's bench did not run"; exit 1; }
 
 # placement, for judging; routing through the final stage; the ECO rounds, judged by the grade's
 # sign-off slack; and the spares, which end the layout

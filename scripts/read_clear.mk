@@ -8,7 +8,7 @@ PATCH_REF := f3b646d
 READ_CLEAR := build/read_clear
 READ_CLEAR_PERIODS := 1.0 1.1111 1.1494
 
-.PHONY: patch-check patch-check-bad read-clear-periods
+.PHONY: patch-check patch-check-bad read-clear-periods read-clear-counts-bad
 
 # every RTL file and SRAM model of both applied copies equal to release 1.3's, each patched bench
 # different only inside the read_clear run's stimulus tasks, and every hunk at its own line
@@ -54,5 +54,21 @@ read-clear-periods: $(FECO_SRC)/applied $(MECO_SRC)/applied
 	    done; done; done
 	@python3 scripts/read_clear_counts.py $(READ_CLEAR)/runs > $(READ_CLEAR)/counts.txt; status=$$?; \
 	    cat $(READ_CLEAR)/counts.txt; exit $$status
+
+# the count table must fail on release 1.3's logs given as the corrected patches' own (the 1.0 ns
+# runs fall short), and on a log cut before its counts
+read-clear-counts-bad:
+	@test -d $(READ_CLEAR)/runs || { echo "FAIL: no logs of make read-clear-periods in $(READ_CLEAR)/runs"; exit 1; }
+	@rm -rf $(READ_CLEAR)/bad_counts && mkdir -p $(READ_CLEAR)/bad_counts/short $(READ_CLEAR)/bad_counts/cut
+	@for log in $(READ_CLEAR)/runs/ref_*.log; do name=$$(basename $$log); \
+	    cp $$log $(READ_CLEAR)/bad_counts/short/now_$${name#ref_}; done
+	@for log in $(READ_CLEAR)/runs/now_*.log; do \
+	    grep -v 'COUNTER_RC\[6\] read' $$log > $(READ_CLEAR)/bad_counts/cut/$$(basename $$log); done
+	@status=0; for case in short cut; do \
+	    python3 scripts/read_clear_counts.py $(READ_CLEAR)/bad_counts/$$case > $(READ_CLEAR)/bad_counts/$$case.txt 2>&1; \
+	    if [ $$? -ne 0 ] && grep -q '^READ_CLEAR COUNTS FAIL' $(READ_CLEAR)/bad_counts/$$case.txt; then \
+	        echo "fails as it must: $$case: $$(grep -m1 '^FAIL' $(READ_CLEAR)/bad_counts/$$case.txt)"; \
+	    else echo "FAIL: the count table passed on $$case, see $(READ_CLEAR)/bad_counts/$$case.txt"; status=1; fi; \
+	done; exit $$status
 
 .DEFAULT_GOAL := $(read_clear_goal)

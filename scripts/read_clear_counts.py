@@ -8,7 +8,8 @@ working tree's), COPY in 900f and 900m, and the periods of the make target. For 
 gives the read-and-clears of COUNTER_RC[0] (SAMPLES) with an event during the access, those of
 COUNTER_RC[5] (LOAD_ERRORS) and COUNTER_RC[6] (QUERY_ERRORS) with an event during the access and
 with one on every edge, the drain releases that counted before and after the clear, and the
-verdict. The script fails when a log is missing, a count line cannot be read, or a run of the
+verdict. The script fails when a log is missing (each side needs both copies at every period that
+either side ran), a count line cannot be read, or a run of the
 working tree's patches does not end in BENCH PASS with at least 24 SAMPLES clears with an event,
 24 and 8 on every edge, and releases on both sides of the clear. The reference's runs are listed as
 they ran and are not judged.
@@ -74,6 +75,16 @@ def main():
                                 'releases %d before and %d after' % (path, samples, load[2], query[2], early, late))
         for error in errors:
             rows.append(('', '', '', '', '', '', '', '', '', '', '', error))
+    keys = {}
+    for path in logs:
+        side, copy, period = os.path.basename(path)[:-4].split('_', 2)
+        keys.setdefault(side, set()).add((copy, period))
+    periods = {period for entries in keys.values() for _, period in entries}
+    wanted = {(copy, period) for copy in ('900f', '900m') for period in periods}
+    for side in ('ref', 'now'):
+        missing = wanted - keys.get(side, set())
+        if missing:
+            problems.append('no log of the %s patches for %s' % (side, ', '.join('%s at %s ns' % m for m in sorted(missing))))
     print('%-4s %-5s %-7s %6s %7s %9s %9s %9s %9s %6s %6s  %s' % (
         'side', 'copy', 'period', 'RC0', 'SAMPLES', 'LOAD_ev', 'LOAD_all', 'QUERY_ev', 'QUERY_all', 'early',
         'late', 'verdict'))
