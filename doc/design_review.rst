@@ -7,7 +7,9 @@ power plans, and the design's own hazards. A second pass added C1 to C3, and
 the read-and-clear change of the 900f revision (release 1.1) had its own
 review, which gave F1 to F4. The spare cells of the 900s revision and the
 metal-only change of the 900m revision (release 1.2) gave S1 to S7, and the
-1 GHz grade, revision 1000 (release 1.3), gave G1 to G4. Each
+1 GHz grade, revision 1000 (release 1.3), gave G1 to G4. The grade's
+sign-off found G5, and the correction of G5 found G6 (release 1.3.1); the
+review of the release 1.3.1 work gave T1 to T5. Each
 row gives the failing case, its severity, the fix now in the plan or the
 interface document, and the testbench run or flow run that covers it. Runs
 named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
@@ -296,3 +298,92 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - East-west runs on M6, vertical runs on M5 and M7.
      - The layer report of the long nets (``scripts/net_layers.py``) in the
        run record ``k01``.
+   * - G5
+     - high
+     - The read_clear run that the 900f patch adds ends its last traffic
+       phase after a fixed amount of core-clock traffic, while its reads
+       are 10 ns APB accesses. At 1.0 ns only 18 read-and-clears of
+       ``SAMPLES`` met a sample event against the run's guard of 20 (24 at
+       1.1494 ns), so revision 1000's sign-off stayed OPEN (run ``k03``).
+       Every count that the run checks matched the bench's own; the
+       stimulus fell short of its guard.
+     - The run reads and clears ``SAMPLES`` back to back while the first
+       window's sample gradient beats flow, then goes on with its 14-entry
+       order; the guard is raised to 24 (release 1.3.1). No other check or
+       guard of the run changed.
+     - ``make read-clear-periods``: 31, 34 and 32 clears with an event at
+       1.0, 1.1111 and 1.1494 ns on both patched copies, 18, 20 and 24
+       before (run ``k06``); CI's grade bench at 1.0 ns; SIGNOFF PASS of
+       revision 1000 (runs ``k07``, ``s19``).
+   * - G6
+     - high
+     - The same run releases a held drain beat 0 to 4 core edges after the
+       APB edge that raises the request of a read-and-clear and asks for
+       releases on both sides of the clear. The clear follows that edge by
+       about as many core edges as the release takes to reach the counter,
+       so at 1.0 ns every release counted after the clear (0 before, 5
+       after) and the guard failed; at 1.1111 and 1.1494 ns only the first
+       counted before. Run ``k03`` printed only the run's first error, so
+       this miss was found in the reference runs of ``k06``.
+     - Seven releases counted from the access's first APB edge, from three
+       core edges before the request edge to three after it, at any core
+       period.
+     - ``make read-clear-periods``: 4 releases before the clear and 3
+       after at each period on both copies (0 and 5 at 1.0 ns before);
+       ``make feco-bench-bad``: the drain lost in the clearing cycle is
+       caught at 1.1494 and at 1.0 ns (run ``k06``).
+   * - T1
+     - high
+     - A dense phase of ``SAMPLES`` events, built as for ``COUNTER_RC[5]``
+       and ``[6]``, never occurs: sample events come only from the test
+       data's queries, at most one per 32 core cycles at one channel per
+       cycle, and the sample output holds four beats, so a wait for an
+       event on every edge times out. A loop that reads until the guard is
+       met finds no events once the traffic has ended, and where it does
+       finish it has no margin.
+     - More read-and-clears of ``SAMPLES`` while samples flow, back to back
+       through the first window, ahead of the 14-entry order, with at least
+       24 clears with an event at each of 1.0, 1.1111 and 1.1494 ns, which
+       the run now asks for itself.
+     - The run's counts at the three periods on both patched copies (run
+       ``k06``).
+   * - T2
+     - high
+     - The drop analysis could move cells or straps after the grade's
+       sign-off was recorded, so the recorded figures, spare reach, proof,
+       cycles and hand-off folder would no longer describe the layout.
+     - This release changes no layout; the analysis reads the sign-off's
+       own voltage files and gives the cause, the map and what a change
+       would gain and cost.
+     - The drop map and the plan's corrected figure (run ``k08``); the
+       clean-clone run repeats the grade's figures (run ``s19``).
+   * - T3
+     - high
+     - While ``eco/`` stays in the lock, the first edit of a patch fails the
+       lock item of every configuration, and so CI and every sign-off run.
+     - The two patches left the lock before the work started. ``signoff
+       lock`` passed on a copy with an edited patch and failed on copies
+       with an edited ``tb/dab_tb.sv`` or case file. The lock takes the
+       corrected patches again after the release run.
+     - ``signoff lock`` as CI's first step (``make lock``); the three copies
+       in run ``k06``.
+   * - T4
+     - low
+     - "The patch diff touches the read_clear run alone" cannot hold once
+       the run grows, because every later hunk header moves, and a 900m
+       hunk applied at an offset is hidden by a silent ``patch``.
+     - The check is made on the applied copies: every RTL file byte-equal to
+       release 1.3's, each patched bench different only inside the
+       read_clear run's tasks, and every hunk of both patches at its own
+       line (``scripts/patch_check.py``).
+     - ``make patch-check`` in ``make signoff``, and ``make patch-check-bad``
+       (an RTL line, a bench line outside the run, release 1.3's 900m patch
+       17 lines off), run ``k06``.
+   * - T5
+     - low
+     - CI ran the read_clear run only at 1.1494 ns (the 900m copy's bench),
+       so a later bench change that falls short at 1.0 ns would land unseen,
+       as ``k03`` was found only at the release.
+     - CI gains the grade's bench at 1.0 ns (``make grade-bench``:
+       ``--only lock,design,bench`` on the grade's configuration).
+     - CI's step list and time (run ``s19``).

@@ -452,9 +452,16 @@ change adds activity only in the drain register and on ``STATUS`` reads.
 The 1000 revision draws 7% more than 900m at its 11% higher clock (the
 plan expected about 121 mW), and its static drop of 1.76% leaves the
 cluster grid 0.24% (1.7 mV) of the 2% limit, far less than the 900 MHz
-bin's 0.68%. The drop rose by a third for 7% more power; where in the new
-placement it comes from was not analysed, and the plan's estimate of about
-1.4% was not met, though the limit is.
+bin's 0.68%. The drop rose by a third for 7% more power, which run
+``k08`` explains: the worst drop of every revision lies on the top rail
+rows of two 22 um channels between macro columns that keep a single core
+M5 strap of a net (VDD between lane 3's value and gradient columns, at
+about x 384 um, y 86 um; VSS between lane 0's, at about x 44 um, y 86 um),
+and it follows the load at those rails' far ends, where the grade's tree
+placed larger clock buffers. Elsewhere the grade's block drops at most
+about 1.2%. The cluster's grid should keep its own drop under these two
+places within the 0.24% (1.7 mV) left; a later revision with two straps of
+each net in every channel would leave about 0.8% (``k08``).
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no

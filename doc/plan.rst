@@ -1059,8 +1059,9 @@ included, to 20 um and stops otherwise; ``make grade-spare-bad`` sees it
 stop on the 900s grid.
 
 Function. The grade carries the 900m function without a third patch: the
-layout closes every class, so no class needed one. The testbench, both
-patches and the case data are the locked copies. The grade's netlist is
+layout closes every class, so no class needed one. The testbench and the
+case data are the locked copies; release 1.3.1 corrects the read_clear
+run's stimulus in the 900f patch, which changes no RTL (run ``k06``). The grade's netlist is
 proved equal to the twice-patched RTL (``make grade-equiv``), and its
 workload at 1.0 ns gives the 34,925 cycles of every other revision
 (``make cycles-check``, run ``k04``).
@@ -1068,14 +1069,29 @@ workload at 1.0 ns gives the 34,925 cycles of every other revision
 Sign-off (run ``k03``). Every layout, timing, power, drop, frozen,
 equivalence and RTL check passes at 1.0 ns with the specification's
 limits: +42.2 ps setup at SS, +14.3 ps hold at FF, 121.9 mW (the plan
-expected about 121 mW) and a static drop of 1.76% (expected about 1.4%;
-limit 2%). The locked bench's ``test=read_clear`` run does not pass at
-1.0 ns on the RTL: it asks for 20 read-and-clears of the sample counter
-that meet a sample event, and a faster core ends its traffic after fewer
-APB reads (18 at 1.0 ns, 24 at 1.1494 ns). That run and the coverage and
-mutant checks that need it stay open in ``signoff/pending``, so the
-grade's verdict is OPEN; the bench is locked, and no change of the design
-can give the run more APB reads without changing its cycles.
+expected about 121 mW) and a static drop of 1.76% (limit 2%). In release
+1.3 the read_clear run that the 900f patch adds fell short of two of its
+own stimulus guards at 1.0 ns, since its reads are 10 ns APB accesses and
+its traffic and drain releases were set in core cycles (design review G5
+and G6); the grade's verdict was OPEN. Release 1.3.1 corrects the run's
+stimulus (run ``k06``), and revision 1000 signs off with coverage and
+mutants measured at 1.0 ns (runs ``k07`` and ``s19``).
+
+The static drop. The plan expected about 1.4%, the 900m layout's 1.32%
+scaled by the power. That holds for the well-fed part of the die (about
+1.1% to 1.2% in the grade), but not for the worst drop (run ``k08``): it
+lies on the top rail rows of the two channels between macro columns that
+keep a single core M5 strap of a net, VDD between lane 3's value and
+gradient columns and VSS between lane 0's, where the strap phase cuts the
+straps at both macro halos and every rail runs about 10 um from its only
+feed. A rail fed from one point drops with the moment of its own load, and
+the grade's tree put BUFx12 SRAM clock and leaf buffers at those rails'
+far ends, so the worst drop is 1.76% on VDD and 1.59% on VSS, against 1.32%
+and 1.20% in the 900m layout on the same grid. The corrected expectation
+for this grid is the starved rails' load moment, not the die's power. A
+core M5 phase with two straps of each net in every channel (an offset of
+about 1.2 um instead of 0.3 um) would bring the worst drop to about 1.2%,
+with no added metal but a new layout, so it is left to a later revision.
 
 RTL freeze
 ----------

@@ -147,9 +147,11 @@ Sign-off runs
 -------------
 
 Each is a whole run of the sign-off command on a routed GDS. Partial runs
-that decided something (``e01``, ``e02``, ``m01``) are in their own
-records, and so are the runs of the project's own checks (``g01``,
-``h01`` to ``h04``, ``k04``) and of the 900f and 900m benches (``b01``, ``b02``).
+that decided something (``e01``, ``e02``, ``m01``, the grade's drop
+analysis ``k08``) are in their own records, and so are the runs of the
+project's own checks (``g01``, ``h01`` to ``h04``, ``k04``) and of the
+900f and 900m benches (``b01``, ``b02``, and ``k06`` for the read_clear
+run's stimulus at three core periods).
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +288,15 @@ records, and so are the runs of the project's own checks (``g01``,
      - 1000: bench, coverage, mutants, gatesim, all pending (the locked read_clear run at 1.0 ns)
      - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2
      - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3
+   * - ``k07``
+     - ``k02``, 1000, ``--record``, with the corrected read_clear run (``k06``) and nothing pending
+     - PASS, 29 passed
+     - --
+     - +42.2
+     - +14.3
+   * - ``k07``
+     - ``k02``, 1000, ``--release``
+     - PASS, 30 passed
+     - --
+     - +42.2
+     - +14.3

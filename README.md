@@ -88,11 +88,11 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18` repeats; those of revision 1000 from runs `k01` to `k04`.
+Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18` and release 1.3.1's run `s19` repeat; those of revision 1000 from runs `k01` to `k08`.
 
 | Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) |
 |---|---|---|---|---|---|---|---|
-| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (sign-off OPEN: the locked bench's read_clear run, see Status) |
+| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) |
 | ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) |
 | Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) |
 | Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind |
@@ -100,10 +100,10 @@ Figures of the five released revisions from the release 1.2 run `s16` (commit `9
 | Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns |
 | Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns |
 | SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% |
-| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% |
-| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | open at 1.0 ns (needs the read_clear run); the 900m copy's figures stand for its RTL |
-| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | open at 1.0 ns (the same); the 900m copy's figures stand for its RTL |
+| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% on VDD, 1.59% on VSS, at the top rails of two macro channels fed by one M5 strap of the net (run `k08`) |
+| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 121.9 mW |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | 99.8% lines, 99.8% branches at 1.0 ns (run `k07`) |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `k07`) |
 | Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps |
 | Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain |
 | Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) |
