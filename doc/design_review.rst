@@ -353,8 +353,9 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        sign-off was recorded, so the recorded figures, spare reach, proof,
        cycles and hand-off folder would no longer describe the layout.
      - This release changes no layout; the analysis reads the sign-off's
-       own voltage files and gives the cause, the map and what a change
-       would gain and cost.
+       own voltage files, asks the layout tool's drop solver about grid
+       changes on the layout in memory, writing nothing back, and gives
+       the cause, the map and what a change would gain and cost.
      - The drop map and the plan's corrected figure (run ``k08``); the
        clean-clone run repeats the grade's figures (run ``s19``).
    * - T3

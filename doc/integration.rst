@@ -460,8 +460,8 @@ about x 384 um, y 86 um; VSS between lane 0's, at about x 44 um, y 86 um),
 and it follows the load at those rails' far ends, where the grade's tree
 placed larger clock buffers. Elsewhere the grade's block drops at most
 about 1.2%. The cluster's grid should keep its own drop under these two
-places within the 0.24% (1.7 mV) left; a later revision with two straps of
-each net in every channel would leave about 0.8% (``k08``).
+places within the 0.24% (1.7 mV) left; a later revision with twice the
+core M5 straps would leave about 0.95% (``k08``).
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no

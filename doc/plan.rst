@@ -1088,10 +1088,12 @@ feed. A rail fed from one point drops with the moment of its own load, and
 the grade's tree put BUFx12 SRAM clock and leaf buffers at those rails'
 far ends, so the worst drop is 1.76% on VDD and 1.59% on VSS, against 1.32%
 and 1.20% in the 900m layout on the same grid. The corrected expectation
-for this grid is the starved rails' load moment, not the die's power. A
-core M5 phase with two straps of each net in every channel (an offset of
-about 1.2 um instead of 0.3 um) would bring the worst drop to about 1.2%,
-with no added metal but a new layout, so it is left to a later revision.
+for this grid is the starved rails' load moment, not the die's power. The
+layout tool's drop solver, asked on the grade's layout in memory, finds
+that moving the M5 phase gives no gain and that halving the core M5 pitch
+would bring the block's worst drop to about 1.05%, set by the SRAM
+terminals, at twice the core M5 strap metal and a new layout; that is left
+to a later revision (run ``k08``).
 
 RTL freeze
 ----------

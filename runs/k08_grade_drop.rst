@@ -109,10 +109,50 @@ the rest of the die (about 1.1% to 1.2%).
 What would lower it
 -------------------
 
-These are estimates from the drops of the same layout, not runs of a
-changed layout; each change below moves metal or cells, so it belongs to a
-later revision with its own build and sign-off, and none is made in
-release 1.3.1.
+No layout of the grade is changed in release 1.3.1. ``make
+grade-drop-whatif`` (``flow/drop_whatif.tcl``) asks the layout tool's own
+drop solver what a grid change would give: on the grade's layout in
+memory it rips up the power grid, makes it again with the power grid
+stage's definitions with only the core M5 offset or pitch changed, puts
+the power of each instance from the grade's sign-off run on it (with the
+configuration's added macro power) and solves both nets, fed at the M8
+pins. Nothing is written back. This solver reads higher than the sign-off
+command's on the same grid (15.44 against 12.32 mV on VDD, 13.72 against
+11.15 mV on VSS; it guesses the resistance of M8, which the LEF does not
+give, and joins four SRAM pins' loose metal to their nearest wire), so
+only its differences between cases are taken. The channel lines of its
+reports count the stage's own straps; the what-if's straps are in the
+logs.
+
+.. code-block:: text
+
+   M5 offset 0.3 um, pitch 10.8 um (the stage's grid)
+   VDD: worst drop 15.44 mV at u_lane_3_grad_sram_macro_clock_buffer, (384.16, 86.13) um; 99.9th percentile 8.95 mV
+   VSS: worst drop 13.72 mV at u_lane_0_grad_sram_macro_clock_buffer, (44.39, 85.86) um; 99.9th percentile 9.11 mV
+   M5 offset 1.2 um, pitch 10.8 um (two straps of each net in every channel)
+   VDD: worst drop 12.94 mV at u_lane_3_grad_sram_macro_clock_buffer, (384.16, 86.13) um; 99.9th percentile 5.71 mV
+   VSS: worst drop 14.42 mV at u_lane_1_grad_sram_macro_clock_buffer, (99.90, 85.86) um; 99.9th percentile 9.50 mV
+   M5 offset 0.3 um, pitch 5.4 um (twice the core M5 straps)
+   VDD: worst drop 9.47 mV at u_lane_3.g_value[1].sram.macro, (355.35, 65.47) um; 99.9th percentile 3.72 mV
+   VSS: worst drop 12.64 mV at u_lane_1.g_value[0].sram.macro, (71.12, 22.94) um; 99.9th percentile 3.72 mV
+        every channel's worst cell terminal at most 6.59 mV (VSS, east channel)
+
+Moving the strap phase, the first idea, does not work: an offset of 1.2 um
+gives every channel two straps of each net, but with 10.8 um between a
+net's straps a channel end can still lie about 10 um from its net's
+nearest strap (VDD at 365.16 and 375.96 um leaves the east channel's east
+end 9.8 um away), and the new VSS strap at 100.56 um, beside lane 1's
+gradient column, does not feed the top row there, which becomes the worst
+(14.42 mV). VDD falls by 16% and VSS rises by 5%: no gain.
+
+Twice the core M5 straps (pitch 5.4 um for each net's pair) does: every
+cell terminal's drop falls to at most 6.6 mV in this solver (99.9th
+percentile 3.7 mV instead of 9.0), and the worst terminals become the
+value SRAMs', whose drops do not change (12.61 and 12.64 mV for
+``u_lane_1.g_value[0]`` in this solver; 7.3 mV at most in the sign-off's).
+Scaled to the sign-off's reading, the cells would drop about 5 mV and the
+block's worst would be the SRAM terminals' 7.3 mV, about 1.05%, leaving
+the cluster grid about 0.95% of the 2% instead of 0.24%.
 
 .. list-table::
    :header-rows: 1
@@ -120,36 +160,30 @@ release 1.3.1.
    * - Change
      - Expected worst drop
      - Cost
-   * - Core M5 strap phase moved so that every channel keeps two straps of
-       each net. With the macro columns of the DEF, a 0.5 um halo and the
-       0.216 um strap, strap centres at 2.964 to 3.759 um modulo 5.4 um
-       (also 0.992 to 1.787 and 4.490 to 5.661) keep four straps clear of
-       the halos in all four channels; they are at 2.46 um now, so
-       ``-offset`` 1.2 um instead of 0.3 um, a shift of 0.9 um.
-     - About the well-fed channels' worst, 8.3 mV on VDD and 7.7 mV on VSS
-       (1.2%), leaving the cluster grid about 0.8% of the 2% instead of
-       0.24%.
-     - No metal or cell added: the same straps, moved. But every M5 strap
-       moves, so the grade is rebuilt from its power grid stage (placement,
-       tree, routing, closure, spares, proof, cycles, sign-off, hand-off
-       views), and the strap positions must be checked against the frozen
-       pins. The released revisions share the grid but are frozen.
-   * - Two M5 straps of each net added along both macro edges of each
-       channel, 0.5 um outside the halo.
-     - Rails fed at most about 5 um from a strap everywhere: the east
-       rail's lateral part falls to about a quarter (7.8 to 2 mV), so about
-       7 mV, and then the value SRAM terminals (7.3 mV) lead: about 1.05%.
-     - Up to 16 more M5 straps of 84 um, about three M5 tracks each, some
-       6% of the channels' M5 tracks, and more vias from M2; the same
-       rebuild.
+   * - Core M5 pitch halved to 5.4 um for each net's pair (``flow/pdn.tcl``)
+     - About 1.05% (the SRAM terminals), cells about 0.7%; what-if above.
+     - Twice the core M5 strap metal (8% of M5 over the core instead of
+       4%) and twice the M2-to-M5 via stacks on the rails, which block M2
+       to M4 tracks at each crossing; a new layout: the grade is rebuilt
+       from its power grid stage (placement, tree, routing, closure,
+       spares, proof, cycles, sign-off, hand-off views). The released
+       revisions share the grid but are frozen.
+   * - Straps added only in the four channels, along both macro edges
+     - Between the two, close to the halved pitch in the channels; not
+       tried (pdngen places straps by pitch, so it needs a grid of its own
+       for each channel or straps drawn by the script).
+     - Up to 16 more M5 straps of 84 um, some 6% of the channels' M5
+       tracks; the same rebuild.
    * - No grid change: the SRAM clock buffers and the tree's leaves kept
-       off the far ends of the two starved rails (a placement blockage of
-       the top rows in the two channels' outer 4 um, the buffers one row
-       above the macros, where the channel-edge straps run).
+       off the far ends of the two starved rails
      - The worst rail's moment back to about the 900m's, about 9.2 mV
-       (1.3%).
+       (1.3%); not tried.
      - A new placement and tree for the grade, with the SRAM clock pins'
        latency checked again; smallest gain.
+   * - Core M5 offset moved (1.2 um)
+     - No gain (what-if above).
+     - --
 
-The first is the start of a later job: it gains about 4 mV of the 14 mV
-budget with no added metal.
+The halved pitch is the start of a later job: it gains about 5 mV of the
+14 mV budget, at the cost of M5 and via resources that the grade's
+routing would have to absorb, which only a rebuild can show.

@@ -9,7 +9,7 @@ GRADE_STAGE := 15_spare
 GRADE_PERIOD_NS := 1.0
 
 .PHONY: grade grade-source grade-bench grade-place grade-route grade-eco grade-checks grade-checks-bad grade-spare-bad \
-	grade-equiv grade-equiv-bad grade-picture grade-classes grade-drop-map
+	grade-equiv grade-equiv-bad grade-picture grade-classes grade-drop-map grade-drop-whatif
 
 # the stages of the released flow, run by a sub-make on the grade's folder and settings; a stage
 # runs again only when its inputs' content changes, so a call on a built folder only checks
@@ -116,6 +116,28 @@ grade-drop-map: grade
 	@cat $(GRADE_FLOW)/$(GRADE_STAGE)/drop_map.rpt
 	$(call drop_map,$(MECO_SIGNOFF_DIR),$(FLOW)/16_meco/$(DESIGN).def,$(GRADE_FLOW)/$(GRADE_STAGE)/drop_map_900m.png,$(GRADE_FLOW)/$(GRADE_STAGE)/drop_map_900m.rpt)
 	@cat $(GRADE_FLOW)/$(GRADE_STAGE)/drop_map_900m.rpt
+
+# what-if of the grade's drop with the core M5 straps moved or doubled, solved by the layout tool on
+# the grade's layout in memory (flow/drop_whatif.tcl) with the power of the grade's whole sign-off
+# run: the stage's own grid, an offset of 1.2 um, and a pitch of 5.4 um; each compared with the first
+GRADE_WHATIF := $(GRADE_FLOW)/$(GRADE_STAGE)/whatif
+GRADE_WHATIF_CASES := 0.3:10.8 1.2:10.8 0.3:5.4
+grade-drop-whatif: grade
+	@mkdir -p $(GRADE_WHATIF)
+	python3 scripts/whatif_power.py $(GRADE_SIGNOFF_DIR)/power/instances.tsv $(GRADE_WHATIF)/power.tsv \
+	    fakeram_256x64=3.0 fakeram_256x128=6.0
+	@for case in $(GRADE_WHATIF_CASES); do \
+	    offset=$${case%:*}; pitch=$${case#*:}; out=$(GRADE_WHATIF)/offset_$${offset}_pitch_$$pitch; \
+	    FLOW_DIR=$(GRADE_FLOW) WHATIF_STAGE=$(GRADE_STAGE) WHATIF_M5_OFFSET=$$offset WHATIF_M5_PITCH=$$pitch \
+	        WHATIF_OUT=$$out WHATIF_POWER=$(GRADE_WHATIF)/power.tsv \
+	        $(call layout,$$out.log,flow/drop_whatif.tcl); \
+	    grep -q '^whatif: done' $$out.log || { echo "FAIL: the what-if at offset $$offset, pitch $$pitch did not finish"; exit 1; }; \
+	    echo "== M5 offset $$offset um, pitch $$pitch um"; grep '^whatif: .* M5 straps' $$out.log | cut -c1-60; \
+	    python3 scripts/drop_map.py $$out/VDD.voltage.csv $$out/VSS.voltage.csv $(GRADE_SIGNOFF_DIR)/power/instances.tsv \
+	        $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).def $$out.png 0.7 $(filter %fakeram_256x64.lef %fakeram_256x128.lef,$(LEFS)) \
+	        > $$out.rpt || { cat $$out.rpt; exit 1; }; \
+	    grep 'worst drop\|^channel' $$out.rpt; \
+	done
 
 GRADE_CLASS_STAGES := 7_detail_place 8_cts 12_final
 grade-classes: grade
