@@ -300,3 +300,9 @@ run's stimulus at three core periods).
      - --
      - +42.2
      - +14.3
+   * - ``s19``
+     - ``make signoff``, six revisions, clean checkout of ``c9bb113`` (release 1.3.1)
+     - PASS, PASS, PASS, PASS, PASS, PASS
+     - --
+     - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2
+     - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3

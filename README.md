@@ -14,7 +14,9 @@ in its base layers, and the 900m revision, a metal-only change on it that
 adds the `DRAINING` status bit and a new identifier with those spares
 alone. Release 1.3 adds revision 1000, the 1 GHz grade: the 900m function
 implemented again from synthesis at 1.0 ns in the same outline, macro
-columns and pin order, with spares in its base.
+columns and pin order, with spares in its base. Release 1.3.1 corrects the
+stimulus of the bench run that the 900f patch adds, so that revision 1000
+signs off at 1.0 GHz; no layout changed.
 
 ![routed layout by unit](doc/layout_design.png)
 
@@ -32,7 +34,56 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.3, commit `f3b646d`.** `make signoff` in a fresh clone
+**Status: release 1.3.1, commit `c9bb113`.** `make signoff` in a fresh
+clone of that commit with an empty build folder rebuilt every layout of the
+six revisions and exited 0 in 140 minutes (8,377 s, run `s19`):
+**SIGNOFF PASS on all six revisions**, 870, 900, 900f, 900s and 900m with
+release 1.3's figures and revision 1000 at 1.0 GHz (+42.2 ps setup,
++14.3 ps hold, 121.9 mW, 1.76% drop), with the own checks, the three
+equivalence proofs and the cycle comparison (34,925 cycles in 11 runs)
+passing. `--release` passes on revision 1000 (run `k07`), and
+`signoff/pending` is empty.
+
+Release 1.3.1 corrects the stimulus of the read_clear run that the 900f
+patch adds, which fell short of two of its own guards at 1.0 ns because
+its reads are 10 ns APB accesses (design review G5, G6): it now reads
+`SAMPLES` back to back while the first window's samples flow (31, 34 and
+32 clears with an event at 1.0, 1.1111 and 1.1494 ns, against 18, 20 and
+24 before; the guard is raised from 20 to 24), and its drain releases
+span the clearing cycle at any period (run `k06`). Both patched copies'
+RTL is byte for byte release 1.3's (`make patch-check`), so no layout
+changed; every killed mutant is still killed; the wrong copies still fail
+at 1.0 and 1.1494 ns. Continuous integration runs the lock first and the
+grade's bench at 1.0 ns (`make grade-bench`).
+
+Closed at this release: revision 1000's sign-off and `--release` with
+coverage (99.8% lines and branches) and mutants (93.3%, 90% control)
+measured at 1.0 ns (`k07`); where the grade's drop lies and why, with its
+map and the plan's figure corrected (`k08`, below); all six hand-off
+folders read back (`k09`); the design review's G5, G6 and T1 to T5. Open:
+what the sign-off runs estimate or leave out (`runs/s08_signoff_900.rst`),
+the 900s layout's reach to the nearest spare of one kind, which exceeds
+20 um for six kinds (up to 21.90 um for OAI22; the 20 um target is met to
+a cluster, `runs/f02_spare_cells.rst`), the grade's static drop of 1.76%,
+which leaves the cluster grid 0.24% of the 2% limit until a later
+revision doubles the core M5 straps (about 1.05% expected, `k08`), and the
+mutant survivors, 8, 10, 20, 100 and 108 on release 1.0's sources and 8,
+10, 100 and 108 on both patched copies and at 1.0 ns, of which 108 gives
+the design's outputs from every start state in two-state simulation
+(`runs/m01_mutants_bench.rst`, `runs/s12_signoff_900f.rst`).
+
+![static drop of the 1 GHz grade](doc/drop_map_1000.png)
+
+The grade's static drop, VDD above and VSS below, in 2 um bins (run `k08`,
+`make grade-drop-map`), dark blue for none to red for 90% of the 2%
+budget, macros outlined grey, M8 strap rows ticked at the edges, the worst
+terminal of each net crossed: both lie on the top rails of a 22 um channel
+between macro columns that keeps one core M5 strap of that net.
+
+Release 1.3 is commit `f3b646d` (run `s18`). Its record, as it stood at
+that release:
+
+`make signoff` in a fresh clone
 of that commit with an empty build folder rebuilt every layout of the six
 revisions in 149 minutes and exited 0 (run `s18`): SIGNOFF PASS for the
 870, 900, 900f, 900s and 900m revisions with their release 1.2 figures,
@@ -77,7 +128,7 @@ and `s17`).
 Release 1.1 is commit `bbc7f57` (the 900f revision, runs `s13` and `s14`).
 Release 1.0 is commit `669ba34` (870 MHz and 900 MHz revisions, run
 `s10`). Its RTL and bench are unchanged in this release, so it rebuilds
-from `rtl/` and `tb/` as recorded, and releases 1.1 to 1.3 from the patches
+from `rtl/` and `tb/` as recorded, and releases 1.1 to 1.3.1 from the patches
 in `eco/` applied to copies of them. The stage scripts gained the grade's
 settings, which the released stages do not read: rebuilt, they give the
 same DEFs (run `k01`).
@@ -176,6 +227,7 @@ make grade-classes                # worst path of each class at placement, after
 make grade-arcs   # the grade's hand-off arcs against the 900m folder's (grade-arcs-bad: a cut view)
 make grade-bench  # the grade's bench at 1.0 ns (the sign-off command's lock, design and bench checks)
 make grade-drop-map               # the static drop map of the grade and of 900m, from their whole sign-off runs
+make grade-drop-whatif            # the grade's drop with the core M5 straps moved or doubled, solved on its layout in memory
 make read-clear-periods           # the read_clear run of both patched copies at 1.0, 1.1111 and 1.1494 ns, before and after release 1.3.1
 make patch-check  # both patched copies against release 1.3's: RTL byte for byte, bench only in the read_clear run (patch-check-bad)
 make lock         # the project's locked files against the specification's lock
@@ -198,8 +250,9 @@ constraint, macro and supply checks, the equivalence proof of that netlist
 against the RTL, the early sign-off run on the placed design, and the
 floorplan and scan check. The same checks on the 900f revision's patched
 copy run in `make signoff`, which keeps continuous integration within
-about 20 minutes (1,073 s in a fresh clone with an empty HOME at the
-release 1.3 commit, run `s18`).
+about 20 minutes (1,061 s in a fresh clone of commit `c9bb113` with HOME
+unset, beside the release run, with 31 s for the grade's bench; run
+`s19`).
 
 `make signoff` counts the sign-off command's exit status: revision 1000's
 verdict is OPEN, which exits 0, since its only failed items are on the
