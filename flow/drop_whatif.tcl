@@ -12,7 +12,11 @@
 source flow/settings.tcl
 set_thread_count 4
 set stage $::env(WHATIF_STAGE)
-set offset $::env(WHATIF_M5_OFFSET)
+# WHATIF_GRID=channels builds the grid stage's channel grid (CORE_GRID=channels) and takes no offset or pitch
+set grid uniform
+if {[info exists ::env(WHATIF_GRID)]} { set grid $::env(WHATIF_GRID) }
+if {$grid ni {uniform channels}} { error "WHATIF_GRID must be uniform or channels, not $grid" }
+if {$grid eq "uniform"} { set offset $::env(WHATIF_M5_OFFSET) }
 # the M5 pitch of each net's pair of straps, 10.8 um in the stage
 set pitch 10.8
 if {[info exists ::env(WHATIF_M5_PITCH)]} { set pitch $::env(WHATIF_M5_PITCH) }
@@ -25,6 +29,7 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram_256x128.lib
+source flow/channel_straps.tcl
 
 # the grid again, as flow/pdn.tcl defines it, with the M5 offset of the what-if
 pdngen -ripup
@@ -35,7 +40,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch $pitch -offset $offset
+if {$grid eq "channels"} {
+    add_channel_straps
+} else {
+    add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch $pitch -offset $offset
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
@@ -49,6 +58,7 @@ add_pdn_stripe -grid srams -layer M5 -width 0.216 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 pdngen
+report_channel_straps 0
 
 # the M5 straps' centres, for the record
 set block [ord::get_db_block]
@@ -79,5 +89,49 @@ puts "whatif: power set on $count instances"
 foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.7 : 0}]
     analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv
+}
+
+# worst cell terminal of each net per channel, in the rows above the macros and over all
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [string map {\\ {}} [$inst getName]] }
+}
+set rows_bottom 0
+foreach column $macro_columns { set rows_bottom [expr {max($rows_bottom, ([lindex $column 3] + $halo) / double($dbu))}] }
+foreach net {VDD VSS} {
+    set file [open $out/$net.voltage.csv]
+    gets $file
+    set worst(all) {0 - 0 0}
+    set worst(above) {0 - 0 0}
+    foreach channel $channels { set worst($channel) {0 - 0 0} }
+    while {[gets $file line] >= 0} {
+        lassign [split $line ,] name terminal layer x y volts
+        if {[string map {\\ {}} $name] in $macros} continue
+        set drop [expr {$net eq "VDD" ? 0.7 - $volts : $volts}]
+        set places all
+        if {$y >= $rows_bottom} { lappend places above }
+        foreach channel $channels {
+            if {$y < $rows_bottom && $x * $dbu >= [lindex $channel 0] && $x * $dbu <= [lindex $channel 1]} {
+                lappend places $channel
+            }
+        }
+        foreach place $places {
+            if {$drop > [lindex $worst($place) 0]} { set worst($place) [list $drop $name $x $y] }
+        }
+    }
+    close $file
+    foreach place [concat $channels above all] {
+        lassign $worst($place) drop name x y
+        if {$place eq "all"} {
+            set where "worst cell"
+        } elseif {$place eq "above"} {
+            set where "rows above the macros, worst cell"
+        } else {
+            set where [format "channel x %.2f to %.2f um, worst cell" \
+                [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+        }
+        puts [format "whatif: %s %s drop %.2f mV (%.2f%%) at %s (%.2f, %.2f)" $where $net \
+            [expr {$drop * 1e3}] [expr {$drop / 0.007}] $name $x $y]
+    }
 }
 puts "whatif: done"

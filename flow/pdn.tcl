@@ -4,6 +4,15 @@ file mkdir $stage_dir
 
 read_db $flow_dir/2_floorplan/$design.odb
 
+# core grid, released (unset) or with pairs of straps in the macro channels
+set core_grid ""
+if {[info exists ::env(CORE_GRID)]} { set core_grid $::env(CORE_GRID) }
+if {$core_grid eq "channels"} {
+    source flow/channel_straps.tcl
+} elseif {$core_grid ne ""} {
+    error "CORE_GRID must be unset or channels, not $core_grid"
+}
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -14,7 +23,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 10.8 -offset 0.3
+if {$core_grid eq "channels"} {
+    add_channel_straps
+} else {
+    add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 10.8 -offset 0.3
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
@@ -36,6 +49,7 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+if {$core_grid eq "channels"} { report_channel_straps 2 }
 
 write_db $stage_dir/$design.odb
 write_def $stage_dir/$design.def
