@@ -90,16 +90,17 @@ $(FLOW)/%/inputs.sha256: FORCE
 
 SETTINGS_1_synth := CHANNELS_PER_CYCLE=$(CHANNELS_PER_CYCLE)
 SETTINGS_1_synth_cpc2 := CHANNELS_PER_CYCLE=2
-$(FLOW)/1_synth/inputs.sha256: tools/synth.tcl $(SYNTH_RTL) $(FUNC_SDC)
+$(FLOW)/1_synth/inputs.sha256: tools/synth.tcl $(SYNTH_RTL) $(FUNC_SDC) $(addsuffix /$(DESIGN).v,$(SYNTH_FROM))
 $(FLOW)/1_synth_cpc2/inputs.sha256: tools/synth.tcl $(RTL) $(FUNC_SDC)
 $(FLOW)/2_floorplan/inputs.sha256: flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/1_synth/$(DESIGN).v
-$(FLOW)/3_pdn/inputs.sha256: flow/pdn.tcl flow/settings.tcl $(FLOW)/2_floorplan/$(DESIGN).odb
+$(FLOW)/3_pdn/inputs.sha256: flow/pdn.tcl flow/channel_straps.tcl flow/settings.tcl $(FLOW)/2_floorplan/$(DESIGN).odb
 $(FLOW)/4_scan_swap/inputs.sha256: flow/scan_swap.tcl flow/settings.tcl $(FLOW)/3_pdn/$(DESIGN).odb
 $(FLOW)/5_global_place/inputs.sha256: flow/global_place.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/4_scan_swap/$(DESIGN).odb
 $(FLOW)/6_scan_stitch/inputs.sha256: flow/scan_stitch.tcl flow/settings.tcl $(FLOW)/5_global_place/$(DESIGN).odb
 $(FLOW)/7_detail_place/inputs.sha256: flow/detail_place.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/6_scan_stitch/$(DESIGN).odb
 TIMING := flow/settings.tcl flow/timing.tcl tools/steps.tcl $(FUNC_SDC)
-$(FLOW)/8_cts/inputs.sha256: flow/cts.tcl flow/clock_report.tcl $(TIMING) $(FLOW)/7_detail_place/$(DESIGN).odb
+$(FLOW)/8_cts/inputs.sha256: flow/cts.tcl flow/scan_restitch.tcl flow/clock_report.tcl $(TIMING) \
+	$(FLOW)/7_detail_place/$(DESIGN).odb $(FLOW)/6_scan_stitch/chains.txt
 $(FLOW)/9_global_route/inputs.sha256: flow/global_route.tcl $(TIMING) $(FLOW)/8_cts/$(DESIGN).odb
 $(FLOW)/10_detail_route/inputs.sha256: flow/detail_route.tcl $(TIMING) $(FLOW)/9_global_route/$(DESIGN).odb
 $(FLOW)/11_fill/inputs.sha256: flow/fill.tcl flow/settings.tcl $(FLOW)/10_detail_route/$(DESIGN).odb
@@ -107,8 +108,9 @@ $(FLOW)/12_final/inputs.sha256: flow/final.tcl flow/clock_report.tcl $(TIMING) $
 $(FLOW)/13_eco/inputs.sha256: flow/eco.tcl tools/eco_steps.tcl flow/clock_report.tcl scripts/eco_rounds.py \
 	$(ECO_CONFIG) $(TIMING) $(FLOW)/12_final/$(DESIGN).odb
 
+# a revision may take another's synthesized netlist as it stands (SYNTH_FROM, its stage folder)
 $(FLOW)/1_synth/$(DESIGN).v: $(FLOW)/1_synth/inputs.sha256
-	$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(SYNTH_RTL))
+	$(if $(SYNTH_FROM),cp -r $(SYNTH_FROM)/. $(@D)/,$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(SYNTH_RTL)))
 
 $(FLOW)/1_synth_cpc2/$(DESIGN).v: $(FLOW)/1_synth_cpc2/inputs.sha256
 	$(call synthesis,$(@D),2,$(FUNC_SDC),$(RTL))
@@ -156,10 +158,13 @@ ECO_FILES := $(DESIGN).def $(DESIGN).v $(DESIGN).spef figures.rpt timing.rpt pat
 $(FLOW)/13_eco/$(DESIGN).odb: $(FLOW)/13_eco/inputs.sha256
 	rm -rf $(@D)/round_* $(ECO_SIGNOFF)
 	@mkdir -p $(ECO_SIGNOFF)
+	$(if $(ECO_HOLD_TARGET_PS),signoff run $(ECO_CONFIG) -D eco_stage=12_final --only slack -j 4 \
+	    --out $(ECO_SIGNOFF)/round_0 > $(ECO_SIGNOFF)/round_0.log 2>&1; true)
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    echo "eco round $$round"; \
 	    mkdir -p $(@D)/round_$$round; \
-	    ECO_ROUND=$$round $(call layout,$(@D)/round_$$round/log,flow/eco.tcl); \
+	    $(if $(ECO_HOLD_TARGET_PS),ECO_HOLD_REPORT=$(ECO_SIGNOFF)/round_$$((round - 1))/timing) \
+	        ECO_ROUND=$$round $(call layout,$(@D)/round_$$round/log,flow/eco.tcl); \
 	    signoff run $(ECO_CONFIG) -D eco_stage=13_eco/round_$$round --only slack -j 4 \
 	        --out $(ECO_SIGNOFF)/round_$$round > $(ECO_SIGNOFF)/round_$$round.log 2>&1; \
 	    python3 scripts/eco_rounds.py $(ECO_TABLE_OPTIONS) $(@D) $(ECO_SIGNOFF) $(@D)/rounds.rpt; status=$$?; \
@@ -192,7 +197,7 @@ $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 # every revision, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each
 # follows its inputs' content
-signoff: final eco feco spare meco grade
+signoff: final eco feco spare meco grade grade-b
 	@failed=""; \
 	$(MAKE) --no-print-directory feco-bench || failed="$$failed bench-900f"; \
 	$(MAKE) --no-print-directory patch-check || failed="$$failed patch-check"; \
@@ -212,6 +217,9 @@ signoff: final eco feco spare meco grade
 	signoff run $(GRADE_CONFIG) || failed="$$failed sign-off-1000"; \
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed own-checks-1000"; \
 	$(MAKE) --no-print-directory grade-equiv || failed="$$failed equivalence-1000"; \
+	signoff run $(GRADE_B_CONFIG) || failed="$$failed sign-off-1000b"; \
+	$(MAKE) --no-print-directory grade-b-checks || failed="$$failed own-checks-1000b"; \
+	$(MAKE) --no-print-directory grade-b-equiv || failed="$$failed equivalence-1000b"; \
 	$(MAKE) --no-print-directory cycles-check || failed="$$failed cycles"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
@@ -335,3 +343,7 @@ include scripts/spare.mk
 include scripts/meco.mk
 include scripts/grade.mk
 include scripts/read_clear.mk
+include scripts/grade_b.mk
+include scripts/grid.mk
+include scripts/restitch.mk
+include scripts/breakdown.mk

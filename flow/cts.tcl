@@ -104,7 +104,13 @@ set_dont_touch [concat [lmap net $trunk_nets { $net getName }] \
 
 # trees below the trunk, balanced against each other through the lane gates
 set tree_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-build_clock_tree [list -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_R -apply_ndr none] 25
+set tree_options [list -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_R -apply_ndr none]
+
+# the builder's own slew aim follows the period, which at 1 GHz takes the leaves to BUFx12; a revision
+# may fix the aim instead (CLOCK_SLEW_PS), so that the leaves are sized by their load and wire
+if {[info exists ::env(CLOCK_SLEW_PS)]} { lappend tree_options -max_slew $::env(CLOCK_SLEW_PS) }
+if {[info exists ::env(CLOCK_LEAF_BUFFER)]} { lappend tree_options -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER) }
+build_clock_tree $tree_options 25
 report_cts -out_file $stage_dir/cts.rpt
 
 # srams onto the tree of their gate, each with a buffer of its own beside its clock pin, driven from the
@@ -137,8 +143,10 @@ dict for {gate pins} $srams {
             }
         }
         set name [string map {. _ \\ {} [ _ ] _} [[$pin getInst] getName]]_clock
-        set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
-        set inward [expr {$pin_x < [dict get $channels $gate] ? $dbu : -$dbu - [[$nearest getMaster] getWidth]}]
+        set master [$nearest getMaster]
+        if {[info exists ::env(CLOCK_SRAM_BUFFER)]} { set master [$db findMaster $::env(CLOCK_SRAM_BUFFER)] }
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        set inward [expr {$pin_x < [dict get $channels $gate] ? $dbu : -$dbu - [$master getWidth]}]
         $buffer setLocation [expr {$pin_x + $inward}] $pin_y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -151,6 +159,9 @@ dict for {gate pins} $srams {
 }
 set_dont_touch $sram_buffers
 detailed_placement
+
+# chains stitched again in leaf order, before hold repair pads the shift links
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} { source flow/scan_restitch.tcl }
 
 # timing with the tree
 set ::clock_tree_built 1

@@ -45,9 +45,30 @@ proc put_figures {file when} {
 put_figures $figures before
 write_instances $stage_dir/instances_before.txt
 
-# margins, derived in the plan under "Timing ECO"
+# margins, derived in the plan under "Timing ECO"; a revision may set the hold margin of its rounds
 set eco_setup_margin 12
 set eco_hold_margin 15
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} { set eco_hold_margin $::env(ECO_HOLD_MARGIN_PS) }
+
+# a revision that judges hold by the sign-off (ECO_HOLD_REPORT, the sign-off's timing folder of the
+# layout that the round starts from) pads only where its fast corner puts an end under ECO_HOLD_TARGET_PS
+set pad_hold 1
+if {[info exists ::env(ECO_HOLD_REPORT)]} {
+    set short 0
+    foreach mode {func shift} {
+        set file [open $::env(ECO_HOLD_REPORT)/$mode/FF/sta.tsv]
+        while {[gets $file line] >= 0} {
+            set fields [split $line "\t"]
+            if {[lrange $fields 0 1] ne {slack min}} continue
+            if {1000.0 * [lindex $fields 4] < $::env(ECO_HOLD_TARGET_PS)} { incr short }
+        }
+        close $file
+    }
+    set file [open $stage_dir/hold_ends.rpt w]
+    puts $file "sign-off hold ends under $::env(ECO_HOLD_TARGET_PS) ps at FF: $short"
+    close $file
+    set pad_hold [expr {$short > 0}]
+}
 
 # placed cells stay where they are; only cells that the repair adds or resizes are legalized
 remove_fillers
@@ -58,7 +79,7 @@ foreach inst [$block getInsts] {
     lappend locked [$inst getName]
 }
 set route_options {-top_routing_layer M7 -or_seed 1}
-repair_routed_eco $eco_setup_margin $eco_hold_margin $route_options $platform/rcx_patterns.rules
+repair_routed_eco $eco_setup_margin $eco_hold_margin $route_options $platform/rcx_patterns.rules $pad_hold
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }

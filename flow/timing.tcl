@@ -21,6 +21,10 @@ set slvt_limit 20
 set slvt_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 set_dont_use [concat $dont_use $slvt_dont_use]
 
+# a revision may give hold repair the kit's delay buffers (HOLD_BUFFERS), which the weak sizes' rule
+# leaves out, so that a long hold miss takes fewer cells
+if {[info exists ::env(HOLD_BUFFERS)]} { unset_dont_use $::env(HOLD_BUFFERS) }
+
 proc slvt_share {} {
     set cells 0
     set slvt 0

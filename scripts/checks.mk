@@ -197,7 +197,8 @@ workload_netlist_900m = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.
 	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,$(MECO_BENCH) $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
 
 cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v \
-	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(GRADE_FLOW)/15_spare/$(DESIGN).v $(CYCLE_INPUTS) \
+	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(GRADE_FLOW)/15_spare/$(DESIGN).v \
+	$(GRADE_B_FLOW)/15_spare/$(DESIGN).v $(CYCLE_INPUTS) \
 	$(FECO_RTL) $(FECO_BENCH) $(MECO_RTL) $(MECO_BENCH)
 	@mkdir -p $(CYCLES)
 	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
@@ -211,11 +212,13 @@ cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14
 	@$(call cycles_run,16_meco,$(call workload_netlist_900m,16_meco,$(FLOW)/16_meco/$(DESIGN).v,$(PERIOD_13_eco)))
 	@$(call cycles_run,rtl_1000,$(call workload_rtl_900m,rtl_1000,$(PERIOD_grade)))
 	@$(call cycles_run,1000,$(call workload_netlist_900m,1000,$(GRADE_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
+	@$(call cycles_run,1000b,$(call workload_netlist_900m,1000b,$(GRADE_B_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
 	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --rtl rtl_900m=$(CYCLES)/rtl_900m.log \
 	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log \
 	    --netlist 14_feco=$(CYCLES)/14_feco.log --netlist 15_spare=$(CYCLES)/15_spare.log \
-	    --netlist 16_meco=$(CYCLES)/16_meco.log --rtl rtl_1000=$(CYCLES)/rtl_1000.log --netlist 1000=$(CYCLES)/1000.log
+	    --netlist 16_meco=$(CYCLES)/16_meco.log --rtl rtl_1000=$(CYCLES)/rtl_1000.log --netlist 1000=$(CYCLES)/1000.log \
+	    --netlist 1000b=$(CYCLES)/1000b.log
 
 # The check must fail on a copy of the 900 MHz netlist whose slot timer bit 0 is stuck at 0,
 # which stretches the sample slots and fails the bench, and on an rtl log whose count is raised by one.
@@ -280,6 +283,6 @@ own-checks-bad:
 	$(MAKE) --no-print-directory scan-sim-bad spare-checks-bad reset-sim-bad slvt-share-bad floorplan-check-bad \
 	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad cycles-spare-bad feco-bench-bad feco-equiv-bad \
 	    spare-bad meco-bench-bad meco-equiv-bad grade-checks-bad grade-spare-bad grade-equiv-bad patch-check-bad \
-	    read-clear-periods read-clear-counts-bad
+	    read-clear-periods read-clear-counts-bad grade-b-checks-bad grade-b-equiv-bad grade-grid-straps-bad
 
 .DEFAULT_GOAL := $(checks_goal)

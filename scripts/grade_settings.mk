@@ -35,3 +35,70 @@ STAGE_CHECK_SETTINGS_15_spare := SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_S
 REVISION_SETTINGS := ; revision=$(REVISION) FLOW_DIR=$(FLOW_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)
 endif
+
+# revision 1000b: the power recovery of the grade, in its own folder, on revision 1000's synthesized
+# netlist, outline, macro columns and pins. LEVERS names the changes against revision 1000 that a
+# build takes (all five for the revision; one for measuring it on its own, in another folder)
+GRADE_B_FLOW := build/flow_1000b
+LEVERS ?= grid chains hold clock setup
+
+ifeq ($(GRADE),1000b)
+SYNTH_RTL := $(MECO_RTL)
+SYNTH_FROM := $(GRADE_FLOW)/1_synth
+export REVISION := 1000b
+export FLOW_DIR := $(FLOW)
+export CORE_PERIOD_PS := 1000
+export SETUP_MARGIN_PS := 12
+export HOLD_MARGIN_PS := 15
+export FLOORPLAN_COLUMNS := build/flow/2_floorplan/floorplan.rpt
+$(FLOW)/2_floorplan/inputs.sha256: $(FLOORPLAN_COLUMNS)
+ECO_CONFIG := signoff/$(DESIGN)_1000b.toml
+ECO_SIGNOFF := build/signoff/eco_1000b
+ECO_TABLE_OPTIONS := --period 1000 --base "revision 1000b's routed layout"
+export SPARE_START := 13_eco
+export SPARE_CHAINS := 6_scan_stitch
+export SPARE_CLUSTER_REACH := 19.0
+export SPARE_KIND_REACH := 20.0
+
+# M5 straps from the halo edges of every macro channel
+ifneq ($(filter grid,$(LEVERS)),)
+export CORE_GRID := channels
+endif
+
+# chains stitched again in the tree stage, whose chain report the spares keep
+ifneq ($(filter chains,$(LEVERS)),)
+export SCAN_RESTITCH := 1
+SPARE_CHAINS := 8_cts
+endif
+
+# hold margins from the flow's and the sign-off's fast corner compared end by end on revision 1000
+# (9.5 ps keeps every functional end at 2 ps or more at sign-off), and ECO rounds that pad only where
+# the sign-off puts an end under 2 ps
+ifneq ($(filter hold,$(LEVERS)),)
+HOLD_MARGIN_PS := 10
+export ECO_HOLD_MARGIN_PS := 10
+export ECO_HOLD_TARGET_PS := 2
+export HOLD_BUFFERS := HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+endif
+
+# setup slack that the revision does not need, given back: the sign-off reads about 8 ps above the
+# flow's own setup slack on the grade, so a repair margin of 2 ps leaves about 10 ps at sign-off
+ifneq ($(filter setup,$(LEVERS)),)
+SETUP_MARGIN_PS := 2
+endif
+
+# a fixed slew aim for the leaves, and the sram clock buffers sized for their 25 fF pin at that aim
+ifneq ($(filter clock,$(LEVERS)),)
+export CLOCK_SLEW_PS := 50
+export CLOCK_SRAM_BUFFER := BUFx12_ASAP7_75t_R
+endif
+
+SETTINGS_15_spare := SPARE_START=$(SPARE_START) SPARE_CHAINS=$(SPARE_CHAINS) \
+	SPARE_CLUSTER_REACH=$(SPARE_CLUSTER_REACH) SPARE_KIND_REACH=$(SPARE_KIND_REACH)
+CHECKS := build/checks_1000b
+STAGE_CHECK_SETTINGS_15_spare := SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_SOURCES="$(MECO_RTL)" RESET_NAME=rtl_1000b
+REVISION_SETTINGS := ; revision=$(REVISION) FLOW_DIR=$(FLOW_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) CORE_GRID=$(CORE_GRID) \
+	SCAN_RESTITCH=$(SCAN_RESTITCH) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
+	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) CLOCK_SRAM_BUFFER=$(CLOCK_SRAM_BUFFER) HOLD_BUFFERS=$(HOLD_BUFFERS)
+endif
