@@ -9,7 +9,8 @@ review, which gave F1 to F4. The spare cells of the 900s revision and the
 metal-only change of the 900m revision (release 1.2) gave S1 to S7, and the
 1 GHz grade, revision 1000 (release 1.3), gave G1 to G4. The grade's
 sign-off found G5, and the correction of G5 found G6 (release 1.3.1); the
-review of the release 1.3.1 work gave T1 to T5. Each
+review of the release 1.3.1 work gave T1 to T5, and the review of the power
+recovery of the grade, revision 1000b (release 1.4), gave P1 to P6. Each
 row gives the failing case, its severity, the fix now in the plan or the
 interface document, and the testbench run or flow run that covers it. Runs
 named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
@@ -388,3 +389,67 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - CI gains the grade's bench at 1.0 ns (``make grade-bench``:
        ``--only lock,design,bench`` on the grade's configuration).
      - CI's step list and time (run ``s19``).
+   * - P1
+     - high
+     - The ECO round script fixed its hold margin at 15 ps. With the flow's
+       hold margin lowered, the first round would pad every end between the
+       new margin and 15 ps back to 15 ps, and the saved buffers would
+       return after routing.
+     - The rounds' hold margin is a revision setting (``ECO_HOLD_MARGIN_PS``,
+       15 ps unless set, so the released rounds rebuild the same DEFs). For
+       1000b the sign-off's slack run is made on the routed layout before
+       the first round, and a round makes hold repair only where the
+       sign-off's FF timing of the layout it starts from has an end under
+       ``ECO_HOLD_TARGET_PS`` (2 ps). Hold buffers are counted on the final
+       database, the rounds' included and spares left out.
+     - The released stages rebuilt to the same 28 DEFs (run ``n04``); 1000b's
+       round found no end under 2 ps and added nothing, 2,289 hold buffers
+       on the final database, +16.5 ps hold at FF (runs ``n04``, ``n05``).
+   * - P2
+     - high
+     - Threshold recovery cannot give a measurable share of the 2 mW: power
+       is judged at TT, where the grade's logic cells leak 0.056 mW in all.
+     - Threshold recovery is left out; the breakdown decides where the
+       power is sought. Recovery by sizing was tried as well and gave
+       nothing (run ``n04``).
+     - The breakdown (run ``n01``) and the levers' gains apart and together
+       (run ``n04``).
+   * - P3
+     - medium
+     - Chains stitched at global placement cannot follow clock leaves, and
+       the tree stage pads the old shift links before a later stitch; the
+       spare stage copied the global placement's chain report, so a later
+       stitch would fail the scan check on every moved link.
+     - The tree stage stitches the chains again between the tree and hold
+       repair (``SCAN_RESTITCH``, off for the released trees) and writes its
+       own chain report, which 1000b's spare stage, scan check and hand-off
+       read; chains stay balanced (1,135 or 1,136 core flops) and end on no
+       synchronizer's first stage.
+     - ``make grade-b-checks`` (scan shift through all 16 chains) and
+       ``make scan-stale-bad`` in ``make grade-b-checks-bad`` (runs ``n03``,
+       ``n05``).
+   * - P4
+     - medium
+     - The drop target was to be judged before routing in the layout tool's
+       solver, which reads about 25% above the sign-off's and puts the SRAM
+       terminals near 12.6 mV on any grid, so every grid would fail 1.2%
+       there.
+     - A grid is judged before routing by the cell terminals' drop per
+       channel against revision 1000's grid in the same solver with the
+       same power; the 1.2% is held at sign-off only.
+     - ``make grade-grid-whatif`` (run ``n02``) and the sign-off drop of
+       1000b (run ``n05``).
+   * - P5
+     - low
+     - "power_mw less macro_mw" names a configuration key, which would give
+       73.9 mW of logic power, and 38.9 mW rounds 95% of 40.93 mW upward.
+     - Logic power is ``power_mw`` less ``macro_power_mw`` of the same run
+       (81.0 mW for 1000), with a target of 38.88 mW.
+     - The before-and-after table of run ``n04``.
+   * - P6
+     - low
+     - A CI aim of about 25 minutes is looser than the requirements' 20
+       minutes, and 1000b needs no CI step of its own.
+     - CI keeps to the 20-minute aim as near as the grade's bench allows and
+       gains no step for 1000b.
+     - CI's time in the release record.

@@ -17,6 +17,24 @@ dab_engine-1000,setup_slack_ns,0.042185
 dab_engine-1000,synth_cells,73482
 dab_engine-1000,timed_endpoints,72428
 dab_engine-1000,wire_length_um,653528
+dab_engine-1000b,bench_cycles,34925
+dab_engine-1000b,bench_drain_cycles_max,1023
+dab_engine-1000b,bench_sample_rate_pct,99.67
+dab_engine-1000b,bench_single_drain_cycles_max,1023
+dab_engine-1000b,bench_single_sample_rate_pct,99.65
+dab_engine-1000b,cell_area_um2,13085.2
+dab_engine-1000b,core_area_um2,44643.7
+dab_engine-1000b,die_area_um2,46873.6
+dab_engine-1000b,excepted_endpoints,2472
+dab_engine-1000b,exceptions,12
+dab_engine-1000b,hold_slack_ns,0.016512
+dab_engine-1000b,max_delays_ns,11
+dab_engine-1000b,period_ns,1
+dab_engine-1000b,power_mw,121.117
+dab_engine-1000b,setup_slack_ns,0.04433
+dab_engine-1000b,synth_cells,73482
+dab_engine-1000b,timed_endpoints,72428
+dab_engine-1000b,wire_length_um,652847
 dab_engine-870,bench_cycles,34925
 dab_engine-870,bench_drain_cycles_max,1023
 dab_engine-870,bench_sample_rate_pct,99.67
