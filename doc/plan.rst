@@ -1095,6 +1095,96 @@ would bring the block's worst drop to about 1.05%, set by the SRAM
 terminals, at twice the core M5 strap metal and a new layout; that is left
 to a later revision (run ``k08``).
 
+Power recovery of the 1 GHz grade
+---------------------------------
+
+Revision 1000 met 1.0 ns with room it does not use: +42.2 ps of setup
+slack, +14.3 ps of hold at FF bought with 6,786 hold buffers, leaves of
+BUFx12 where the 870 MHz tree has BUFx8, and a static drop of 1.76% from
+two macro channels that keep one core M5 strap of a net. Revision 1000b
+(release 1.4, configuration ``signoff/dab_engine_1000b.toml``) lays out
+revision 1000's synthesized netlist again, in the same outline, macro
+columns and pins, with the ``[frozen]`` table of revision 1000, spares by
+the grade's recipe and the tree's bars as released. Revision 1000 stays as
+released.
+
+The levers were chosen from a breakdown of revision 1000's sign-off run
+(run ``n01``) and are settings of the stages, each unset for the released
+revisions, which rebuild the same DEFs:
+
+- Core grid (``CORE_GRID=channels``). Every macro channel and the rows
+  above each macro column get two VDD/VSS pairs of M5 straps a quarter of
+  the span in from each halo edge, so that no rail is more than 5.25 um
+  from a strap of its net; uniform straps inside a span are dropped. The
+  straps take 28 of a channel's 415 M5 tracks, against 22 to 30 on
+  revision 1000's grid. The grid was judged before routing by the cell
+  terminals' drop per channel in the layout tool's solver against
+  revision 1000's grid with the same power (worst cell 8.33/7.70 mV
+  against 15.44/13.72 mV, run ``n02``); a uniform 5.4 um pitch reads lower
+  but takes twice the M5 tracks.
+- Chains stitched again in the tree stage (``SCAN_RESTITCH``), between the
+  tree and hold repair, in leaf and place order, balanced and ending on no
+  synchronizer's first stage. The stage writes its own chain report, which
+  the spare stage, the scan check and the hand-off read (run ``n03``).
+- Hold. The flow's hold margin is 10 ps, from the endpoint comparison of
+  flow and sign-off at FF (9.5 ps keeps every functional end at +2 ps),
+  and hold repair may use the kit's delay buffers HB3 and HB4, which pad
+  the input ports' misses of about 190 ps in a third of the cells. The ECO
+  rounds' hold margin is a revision setting; for 1000b the sign-off's slack
+  run on the routed layout comes first, and a round pads only where the
+  sign-off puts an end under 2 ps.
+- Clock tree. The leaves aim at a fixed 50 ps slew rather than the
+  builder's own aim, which follows the period, and the SRAM clock buffers
+  are BUFx12 for their 25 fF pins.
+- Setup. The flow's setup margin is 2 ps, since the sign-off reads about
+  8 ps above the flow on the grade and the target is +10 ps.
+
+Threshold recovery is left out, because the logic cells leak 0.056 mW in
+all at TT.
+
+.. list-table:: Targets at sign-off, revision 1000b against 1000 (runs ``n04``, ``n05``)
+   :header-rows: 1
+
+   * - Target
+     - Revision 1000
+     - Revision 1000b
+     - Met
+   * - Static drop at most 1.2% on each rail
+     - 1.76% / 1.59%
+     - 1.01% / 1.05%
+     - yes
+   * - Hold buffers at most 3,393, hold at least +2 ps at FF in both modes
+     - 6,786, +14.3 ps
+     - 2,289, +16.5 ps
+     - yes
+   * - Logic power at most 38.88 mW
+     - 40.93 mW
+     - 40.12 mW
+     - no
+   * - Setup slack at least +10 ps at SS
+     - +42.2 ps
+     - +44.3 ps
+     - yes
+   * - No overflow at global route, no new DRC class
+     - none, 15 unjudged rules
+     - none, 15 unjudged rules
+     - yes
+
+The logic power target was missed after three attempts (the plan's four
+levers, 40.24 mW; with the setup margin, 40.12 mW; with a denser
+placement, 39.84 mW, within the spread of one layout to another). The
+clock tree and the registers' clock pins take 28.2 of the 40.9 mW, and a
+layout moves them only through the leaves' slew, which trades one against
+the other. The largest source left is the clock pins of the 8,960
+registers in units that are idle for most of the workload (8.0 mW), which
+only clock gating in the RTL can remove. Setup slack stays at +44.3 ps,
+since the repair does not give it back: recovery by sizing changed no
+cell (run ``n04``).
+
+From release 1.4 on, revision 1000b is the grade's hand-off: it has the
+same function, netlist, outline and pins as revision 1000, with a third
+of its hold buffers, 0.8 mW less logic power and 0.7% more supply margin.
+
 RTL freeze
 ----------
 

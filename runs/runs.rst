@@ -142,13 +142,35 @@ and the sign-off command's output for each sign-off run in
      - 0
      - 87,751
      - 13,466.2
+   * - ``n04``
+     - revision 1000's netlist, 1000b, the five levers (``LEVERS``)
+     - final, then one ECO round (no change)
+     - +30.4
+     - 0
+     - +17.0
+     - 0 (5 edges over 75%)
+     - 0
+     - 81,832
+     - 12,892.1
+   * - ``n05``
+     - the same, 1000b
+     - spares, 96 clusters on a 19 um grid
+     - +30.4
+     - 0
+     - +17.0
+     - --
+     - 0
+     - 83,272
+     - 13,085.2
 
 Sign-off runs
 -------------
 
 Each is a whole run of the sign-off command on a routed GDS. Partial runs
 that decided something (``e01``, ``e02``, ``m01``, the grade's drop
-analysis ``k08``) are in their own records, and so are the runs of the
+analysis ``k08``, the breakdown of revision 1000 ``n01``, the grid
+comparison ``n02`` and the levers' power ``n04``) are in their own records,
+and so are the runs of the
 project's own checks (``g01``, ``h01`` to ``h04``, ``k04``) and of the
 900f and 900m benches (``b01``, ``b02``, and ``k06`` for the read_clear
 run's stimulus at three core periods).
@@ -306,3 +328,15 @@ run's stimulus at three core periods).
      - --
      - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2
      - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3
+   * - ``n05``
+     - ``n05``, 1000b, ``--record``
+     - PASS, 29 passed
+     - --
+     - +44.3
+     - +16.5
+   * - ``n05``
+     - ``n05``, 1000b, ``--release``
+     - PASS, 30 passed
+     - --
+     - +44.3
+     - +16.5
