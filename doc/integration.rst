@@ -9,7 +9,7 @@ Ports, beats and registers are specified in the interface document.
 Revisions
 ---------
 
-Six revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
+Seven revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
 revisions, and the cluster takes the one of its speed bin. Release 1.1 adds
 the 900f revision, the 900 MHz revision with the read-and-clear counters
 (``COUNTER_RC``) made by a functional ECO on its layout. Release 1.2 adds
@@ -17,12 +17,17 @@ the 900s revision, the 900f layout with spare cells in its base layers, and
 the 900m revision, a metal-only change on the 900s layout that adds
 ``DRAINING`` to ``STATUS`` with those spares alone. Release 1.3 adds the
 1 GHz grade, revision 1000: the 900m function implemented again from
-synthesis at 1.0 ns, so that it differs from 900m in speed alone. All six
+synthesis at 1.0 ns, so that it differs from 900m in speed alone. Release
+1.4 adds revision 1000b, the grade's power recovery: revision 1000's
+netlist laid out again with a core grid that feeds every macro channel,
+scan chains stitched in leaf order and a third of the hold buffers, and the
+grade's hand-off from release 1.4 on. All seven
 have the same outline, pins, pin order and macro placement, and the first
 five the same clock tree, which the sign-off configurations of the later
 revisions check (their ``[frozen]`` tables: against the 870 MHz layout,
 for 900m against the 900s layout with its base layers kept, and for 1000
-against the 870 MHz layout for pins, pin order, outline and ports). The 870 MHz and 900 MHz revisions have the same
+and 1000b against the 870 MHz layout for pins, pin order, outline and
+ports). The 870 MHz and 900 MHz revisions have the same
 netlist function, and so have 900f and 900s. Software tells the revisions
 apart by ``ID``.
 
@@ -76,6 +81,16 @@ apart by ``ID``.
        383.2 ps at SS in the flow's report, 387.4 ps by the sign-off
        command), and 96 spare clusters (1,440 cells) with every register
        within 20 um of a spare of each kind
+   * - 1000b
+     - 0x0DAB0003
+     - 1,000.0 ps
+     - ``build/flow_1000b/15_spare``
+     - Revision 1000's netlist placed and routed anew in the same floorplan
+       (81,832 cells before spares, 2,289 of them hold buffers), its core
+       grid with two strap pairs in every macro channel, chains stitched in
+       leaf order (its own chain report), its own clock tree (mean insertion
+       372.3 ps at SS in the flow's report), and 96 spare clusters (1,440
+       cells) with every register within 19.52 um of a spare of each kind
 
 Hand-off views
 --------------
@@ -91,7 +106,9 @@ its views (``build/flow/views``), ``build/handoff/900`` from the ECO layout
 ``build/handoff/900m`` from the metal-only change's layout
 (``build/flow/16_meco``, views in ``build/flow/views_900m``), and
 ``build/handoff/1000`` from the grade's spare stage
-(``build/flow_1000/15_spare``, views in ``build/flow_1000/views_1000``).
+(``build/flow_1000/15_spare``, views in ``build/flow_1000/views_1000``),
+and ``build/handoff/1000b`` from revision 1000b's spare stage
+(``build/flow_1000b/15_spare``, views in ``build/flow_1000b/views_1000b``).
 The folders hold the same files. The 900 MHz folder also holds the ECO in
 ``eco/``: the round script (``eco.tcl``), its repair step
 (``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). The 900f
@@ -102,8 +119,8 @@ stage's script (``spare.tcl``) and the 900f patch, and the 900m folder the
 stage's script (``meco.tcl``), the netlist change (``meco_edit.tcl``), the
 log of its rounds, the list of every connection that it changed
 (``connections.rpt``) and both patches. Both hold the spare map (see
-"Spare cells"). The 1000 folder holds its spare map and both patches,
-which give its function, in ``eco/``. A folder is
+"Spare cells"). The 1000 and 1000b folders hold their spare maps and both patches,
+which give their function, in ``eco/``. A folder is
 rebuilt from a checkout with ``make handoff``, which builds every stage that
 it needs first.
 
@@ -273,6 +290,44 @@ the outputs within their 40% and 50% budgets at 1.0 ns. The views'
 ``minimum_period`` of ``core_clk`` falls by 49 ps at SS (median of both
 clocks' entries), as the grade is faster.
 
+Revision 1000b's arcs
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1000b has its own clock tree, about 11 ps earlier than revision
+1000's at SS by the sign-off command (376.1 against 387.4 ps), and its own
+placement of the port registers, so its arcs differ from the 1000
+folder's. ``make grade-b-arcs`` compares the two folders in the same way;
+both hold the same 652 pins and the same arcs (run ``n05``):
+
+.. list-table:: 1000b less 1000, median and range
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - Clock tree paths (``max_clock_tree_path``, both clocks)
+     - -29 to -21 (-43 to -5)
+     - -17 to -16 (-29 to -6)
+     - -12 (-21 to -4)
+   * - Clock to output (``rising_edge``, all outputs)
+     - -10 (-116 to +75)
+     - -8 (-77 to +44)
+     - -7 (-55 to +27)
+   * - Setup (``setup_rising``, all inputs)
+     - 0 to +6 (-73 to +58)
+     - +1 to +6 (-44 to +40)
+     - 0 to +5 (-30 to +28)
+   * - Hold (``hold_rising``, all inputs)
+     - -6 to -2 (-55 to +65)
+     - -6 to -1 (-37 to +22)
+     - -5 to -1 (-28 to +11)
+
+A cluster that has balanced its tree against the grade's 1000 views sees
+1000b's outputs about 10 ps earlier at SS and its clock tree paths 20 to
+30 ps shorter, and balances against 1000b's own views, which hold the
+outputs within their 40% and 50% budgets at 1.0 ns.
+
 Pin orders
 ----------
 
@@ -280,7 +335,8 @@ The floorplan script places every pin; its lists are the pin orders. The
 floorplan's pin report gives each revision's pin order file,
 ``doc/pin_order_870.csv``, ``doc/pin_order_900.csv``,
 ``doc/pin_order_900f.csv``, ``doc/pin_order_900s.csv``,
-``doc/pin_order_900m.csv`` and ``doc/pin_order_1000.csv``, the same order
+``doc/pin_order_900m.csv``, ``doc/pin_order_1000.csv`` and
+``doc/pin_order_1000b.csv``, the same order
 throughout, with each pin's
 edge, position along the edge, direction, layer and center in um.
 ``make pin-order`` writes them again and checks every pin against the
@@ -395,6 +451,7 @@ command's figure at that power, fed from the M8 straps.
      - 900s (run ``s15``)
      - 900m (run ``s15``)
      - 1000 (run ``k03``)
+     - 1000b (run ``n05``)
    * - Power per engine (estimate)
      - 112.0 mW
      - 114.0 mW
@@ -402,12 +459,14 @@ command's figure at that power, fed from the M8 straps.
      - 114.0 mW
      - 114.0 mW
      - 121.9 mW
+     - 121.1 mW
    * - of which SRAMs (estimate)
      - 77.0 mW
      - 77.9 mW
      - 77.9 mW
      - 77.9 mW
      - 77.9 mW
+     - 81.0 mW
      - 81.0 mW
    * - Power of 48 engines (estimate)
      - 5.38 W
@@ -416,6 +475,7 @@ command's figure at that power, fed from the M8 straps.
      - 5.47 W
      - 5.47 W
      - 5.85 W
+     - 5.81 W
    * - Static drop in the block
      - 1.28% (8.9 mV)
      - 1.32% (9.2 mV)
@@ -423,6 +483,7 @@ command's figure at that power, fed from the M8 straps.
      - 1.32% (9.2 mV)
      - 1.32% (9.2 mV)
      - 1.76% (12.3 mV)
+     - 1.05% (7.4 mV)
    * - Left to the cluster grid of the 2% limit
      - 0.72% (5.1 mV)
      - 0.68% (4.8 mV)
@@ -430,6 +491,7 @@ command's figure at that power, fed from the M8 straps.
      - 0.68% (4.8 mV)
      - 0.68% (4.8 mV)
      - 0.24% (1.7 mV)
+     - 0.95% (6.6 mV)
 
 The SRAM row is the sum of two parts. The SRAMs' typical Liberty views give
 their internal, switching and leakage power on the workload (29.0 mW at
@@ -462,6 +524,14 @@ placed larger clock buffers. Elsewhere the grade's block drops at most
 about 1.2%. The cluster's grid should keep its own drop under these two
 places within the 0.24% (1.7 mV) left; a later revision with twice the
 core M5 straps would leave about 0.95% (``k08``).
+
+Revision 1000b draws 0.8 mW less than 1000 (121.1 mW, 40.1 mW of it in
+the logic) and drops 1.05% at most (VDD 1.01%, VSS 1.05%), leaving the
+cluster grid 0.95% (6.6 mV) of the 2% limit, more than the 900 MHz bin's
+0.68%. Its core grid gives every channel between macro columns two strap
+pairs of each net, so no rail runs more than 5.25 um from a feed (runs
+``n02`` and ``n05``). A cluster that takes the grade should take it as
+1000b.
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no
