@@ -120,7 +120,10 @@ stage's script (``meco.tcl``), the netlist change (``meco_edit.tcl``), the
 log of its rounds, the list of every connection that it changed
 (``connections.rpt``) and both patches. Both hold the spare map (see
 "Spare cells"). The 1000 and 1000b folders hold their spare maps and both patches,
-which give their function, in ``eco/``. A folder is
+which give their function, in ``eco/``, and the 1000b folder its scan
+order (``chains.txt``, the tree stage's chain report: for each chain its
+clock and flops from scan input to scan output), which differs from the
+other revisions' order. A folder is
 rebuilt from a checkout with ``make handoff``, which builds every stage that
 it needs first.
 

@@ -1166,8 +1166,8 @@ all at TT.
      - +44.3 ps
      - yes
    * - No overflow at global route, no new DRC class
-     - none, 15 unjudged rules
-     - none, 15 unjudged rules
+     - none, 16 unjudged rules
+     - none, 15 of those rules
      - yes
 
 The logic power target was missed after three attempts (the plan's four

@@ -166,13 +166,24 @@ gives lower drop everywhere, but it doubles the M5 blockage in the channels
 (54 to 62 tracks) and across the centre. It remains the fallback if the
 channel grid's sign-off drop comes out above 1.2%.
 
+Routed and signed off
+---------------------
+
+The channel grid was then built on its own (``build/lever_grid``, run
+``n04``) and in revision 1000b (run ``n05``). The global route ends with
+the same 3 gcell edges over their adjusted capacity as revision 1000's,
+each with free tracks, the router with no violation, and the sign-off's
+DRC with markers in 15 of the 16 unjudged rules of revision 1000's and no
+other. The sign-off's drop is 1.03% and
+1.05% for the grid alone and 1.01% (VDD 7.04 mV) and 1.05% (VSS 7.35 mV)
+in revision 1000b, within the estimate above; the worst terminal of each
+net is now an SRAM pin, and no channel reads over 6.93 mV.
+
 Not checked
 -----------
 
-No layout was placed or routed on the channel grid, so the router's use of
-the channel tracks and the DRC of the new straps and their vias are still
-unchecked. The sign-off figures above are estimates that scale the solver's
-figures, and only the 1000b sign-off run can settle them. The rows of the
+The sign-off's DRC ran on 99 of the die's 492 windows, as for every
+revision. The rows of the
 centre gap next to the columns are up to 7.3 um from a VDD strap on every
 grid tried, because the rule does not cover the centre gap.
 

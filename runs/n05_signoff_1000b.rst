@@ -80,9 +80,9 @@ check compared), in 1,367 s.
    * - Cell area
      - 13,466 um2
      - 13,085 um2
-   * - DRC
-     - 15 rules that stock blocks break, not judged
-     - the same 15 rules, 39,495 markers on 99 of 492 windows
+   * - DRC (99 of 492 windows)
+     - 37,905 markers in 16 rules that stock blocks break, not judged
+     - 39,495 markers in 15 of those 16 rules, none in another
 
 The worst drop of each net now lies at an SRAM terminal (VDD at lane 3's
 lower value macro, VSS at lane 1's), not in a channel: every channel reads
@@ -120,7 +120,10 @@ every one back in 2,261 s: each folder matches its manifest, its abstract
 reads into the layout tool and matches its layout's outline and 652 pins,
 its Liberty views read into the timer without a warning, its GDS reads
 into KLayout, and each corner's hand-off SDC gives the project SDC's slack
-in both modes. ``make handoff-check-bad`` passed in 58 s. The folders were
+in both modes. ``make handoff-check-bad`` passed in 58 s. The 1000b
+folder also holds the tree stage's chain report as its scan order
+(``chains.txt``), added after that run and read back with ``make
+handoff-check-1000b``. The folders were
 built in the project's checkout with this release's records not yet
 committed, so their manifests say "tree dirty".
 

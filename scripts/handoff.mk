@@ -60,7 +60,8 @@ handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN
 	$(if $(filter 900f,$(1)),$(addprefix eco/,$(FECO_SCRIPTS) eco_steps.tcl rounds.rpt 900f.patch)) \
 	$(if $(filter 900s,$(1)),spare_map.txt $(addprefix eco/,$(SPARE_SCRIPTS) eco_steps.tcl 900f.patch)) \
 	$(if $(filter 900m,$(1)),spare_map.txt $(addprefix eco/,$(MECO_SCRIPTS) rounds.rpt connections.rpt 900f.patch 900m.patch)) \
-	$(if $(filter 1000 1000b,$(1)),spare_map.txt $(addprefix eco/,900f.patch 900m.patch))
+	$(if $(filter 1000 1000b,$(1)),spare_map.txt $(addprefix eco/,900f.patch 900m.patch)) \
+	$(if $(filter 1000b,$(1)),chains.txt)
 
 # files written with each finished stage's database
 define stage_outputs
@@ -130,6 +131,11 @@ $(HANDOFF)/$(1)/eco/%.patch: eco/%.patch
 $(HANDOFF)/$(1)/eco/rounds.rpt $(HANDOFF)/$(1)/eco/connections.rpt: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb
 	@mkdir -p $$(@D)
 	cp $(FLOW_$(1))/$(STAGE_$(1))/$$(@F) $$@
+
+# the scan order, where the tree stage stitched the chains again
+$(HANDOFF)/$(1)/chains.txt: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb
+	@mkdir -p $$(@D)
+	cp $(FLOW_$(1))/$(STAGE_$(1))/chains.txt $$@
 
 # the spares that the layout leaves free, less those that the metal-only change used
 $(HANDOFF)/$(1)/spare_map.txt: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb scripts/spare_map.py
