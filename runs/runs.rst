@@ -340,3 +340,9 @@ run's stimulus at three core periods).
      - --
      - +44.3
      - +16.5
+   * - ``s20``
+     - ``make signoff``, seven revisions, clean checkout of ``ee396a2`` (release 1.4)
+     - PASS, PASS, PASS, PASS, PASS, PASS, PASS
+     - --
+     - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2, +44.3
+     - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3, +16.5

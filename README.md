@@ -16,7 +16,11 @@ alone. Release 1.3 adds revision 1000, the 1 GHz grade: the 900m function
 implemented again from synthesis at 1.0 ns in the same outline, macro
 columns and pin order, with spares in its base. Release 1.3.1 corrects the
 stimulus of the bench run that the 900f patch adds, so that revision 1000
-signs off at 1.0 GHz; no layout changed.
+signs off at 1.0 GHz; no layout changed. Release 1.4 adds revision 1000b,
+the grade's power recovery: revision 1000's netlist laid out again with a
+core grid that feeds every macro channel, scan chains stitched in clock-leaf
+order and a third of the hold buffers. From release 1.4 on, 1000b is the
+grade's hand-off.
 
 ![routed layout by unit](doc/layout_design.png)
 
@@ -34,7 +38,58 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.3.1, commit `c9bb113`.** `make signoff` in a fresh
+**Status: release 1.4, commit `ee396a2`.** `make signoff` in a fresh
+clone of that commit with an empty build folder rebuilt every layout of the
+seven revisions and exited 0 in 177 minutes (10,631 s, run `s20`): **SIGNOFF PASS on
+all seven revisions**, 870, 900, 900f, 900s, 900m and 1000 with release
+1.3.1's figures, and revision 1000b at 1.0 GHz (+44.3 ps setup, +16.5 ps
+hold, 121.1 mW, 1.05% drop), with the patch check, the read_clear counts,
+the own checks, the four equivalence proofs and the cycle comparison
+(34,925 cycles in 12 runs) passing. `--release` passes on revision 1000b
+(run `n05`), and `signoff/pending` is empty.
+
+Release 1.4 adds revision 1000b, the power recovery of the 1 GHz grade,
+and names it the grade's hand-off from this release on: it has revision
+1000's function, netlist, outline and pins, and gives a cluster 0.7% more
+of the supply's 2% budget, a third of the hold buffers and 0.8 mW less
+logic power. Its levers are settings of the stages that the released
+revisions leave unset (run `n04`): a core grid with two strap pairs of
+each net in every macro channel (drop 1.76% to 1.05%, run `n02`), scan
+chains stitched again in the tree stage in clock-leaf order (run `n03`),
+a hold margin from the flow-to-sign-off comparison with the kit's delay
+buffers for hold repair and ECO rounds that pad only where the sign-off
+puts an end under 2 ps (6,786 hold buffers to 2,289), a fixed slew aim for
+the tree's leaves, and a 2 ps setup margin, chosen from a breakdown of
+revision 1000 (run `n01`).
+
+Closed at this release: revision 1000b's sign-off and `--release`, its
+drop, hold buffer, hold, setup and routing targets, its own checks with
+their bad inputs, proof, cycles and hand-off folder with all seven read
+back, and the design review's P1 to P6. Open: revision 1000b's logic power
+of 40.12 mW against its target of 38.88 mW, missed after three attempts
+(the plan's four levers, 40.24 mW; with the setup margin, 40.12 mW; with a
+denser placement, 39.84 mW, within the spread of one layout to another):
+the clock tree and the registers' clock pins take 28.2 of the 40.9 mW, and
+the largest source left, 8.0 mW at the clock pins of registers that are
+idle for most of the workload, needs clock gating in the RTL (run `n04`).
+Also open, unchanged: what the sign-off runs estimate or leave out
+(`runs/s08_signoff_900.rst`), the 900s layout's reach to the nearest spare
+of one kind, which exceeds 20 um for six kinds (up to 21.90 um for OAI22,
+`runs/f02_spare_cells.rst`), revision 1000's drop of 1.76%, which 1000b
+replaces, and the mutant survivors, 8, 10, 20, 100 and 108 on release
+1.0's sources and 8, 10, 100 and 108 on both patched copies and at 1.0 ns
+(`runs/m01_mutants_bench.rst`, `runs/s12_signoff_900f.rst`).
+
+![static drop of revision 1000b](doc/drop_map_1000b.png)
+
+Revision 1000b's static drop, drawn as the grade's below (run `n05`,
+`make grade-b-drop-map`): the channels' rails are fed from both sides, and
+the worst terminal of each net is now an SRAM pin.
+
+Release 1.3.1 is commit `c9bb113` (run `s19`). Its record, as it stood at
+that release:
+
+`make signoff` in a fresh
 clone of that commit with an empty build folder rebuilt every layout of the
 six revisions and exited 0 in 140 minutes (8,377 s, run `s19`):
 **SIGNOFF PASS on all six revisions**, 870, 900, 900f, 900s and 900m with
@@ -139,26 +194,27 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18` and release 1.3.1's run `s19` repeat; those of revision 1000 from runs `k01` to `k08`.
+Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18`, release 1.3.1's run `s19` and release 1.4's run `s20` repeat; those of revision 1000 from runs `k01` to `k08`, and those of revision 1000b from runs `n01` to `n05`.
 
-| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) |
-|---|---|---|---|---|---|---|---|
-| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) |
-| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) |
-| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) |
-| Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind |
-| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2, same outline, macros and pins |
-| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns |
-| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns |
-| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% |
-| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% on VDD, 1.59% on VSS, at the top rails of two macro channels fed by one M5 strap of the net (run `k08`) |
-| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 121.9 mW |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | 99.8% lines, 99.8% branches at 1.0 ns (run `k07`) |
-| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `k07`) |
-| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps |
-| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain |
-| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) |
-| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
+| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) | 1000b revision (the grade's power recovery, release 1.4) |
+|---|---|---|---|---|---|---|---|---|
+| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) | +44.3 ps setup, +16.5 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, runs `n05`, `s20`) |
+| Hold buffers and logic power (1000b's own targets) | hold buffers at most 3,393 with +2 ps hold at FF; logic power at most 38.88 mW | -- | -- | -- | -- | -- | 6,786 hold buffers; 40.93 mW | 2,289 hold buffers, +16.5 ps; 40.12 mW (missed, run `n04`) |
+| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) |
+| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) | 83,272 (81,832 and 1,440 spare cells; revision 1000's synthesized netlist) |
+| Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind | 96 clusters, 18.11 um to a cluster, 19.52 um to the nearest spare of each kind |
+| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins |
+| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns |
+| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns | 34,925 at 1.0 ns |
+| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% | 3.7% |
+| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% on VDD, 1.59% on VSS, at the top rails of two macro channels fed by one M5 strap of the net (run `k08`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (core grid with two strap pairs in every macro channel, runs `n02`, `n05`) |
+| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 121.9 mW | 121.1 mW; logic 40.12 mW against 1000's 40.93 mW, target 38.88 mW missed after three attempts (run `n04`) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | 99.8% lines, 99.8% branches at 1.0 ns (run `k07`) | 99.8% lines, 99.8% branches at 1.0 ns (run `n05`) |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `k07`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `n05`) |
+| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps | its own tree, leaves at a fixed 50 ps slew aim: core 372.3 ps, skew 29.2 ps, ports within 9.6 ps; APB 152.6 ps |
+| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage in leaf order (668 links across leaves, from 6,078), 192 unused spare flops on no chain |
+| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) |
+| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-b-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
 
 The sign-off runs are recorded in `runs/`, with the figures of the last
 recorded runs in `runs/signoff.csv`. The sizes per unit and the reasons why
@@ -193,13 +249,17 @@ lane 1's gradient macro, and the busiest bins lie under the south pins.
 LEF abstract, Liberty at SS, TT and FF, flat netlists with and without
 physical cells, SPEF, a stand-alone SDC per mode and corner, the pin order, the ECO
 of every revision after the first, the map of the free spare cells for the
-900s, 900m and 1000 revisions, and a manifest with checksums and the
-commit): `870`, `900`, `900f`, `900s`, `900m` and `1000`. `doc/integration.rst` describes the
+900s, 900m, 1000 and 1000b revisions, and a manifest with checksums and the
+commit): `870`, `900`, `900f`, `900s`, `900m`, `1000` and `1000b`. The
+grade's hand-off is `1000b` from release 1.4 on: the same function, netlist,
+outline and pins as `1000`, with 0.7% more of the 2% drop budget left to
+the cluster. `doc/integration.rst` describes the
 folders, the `ID` of each revision, the pin orders (`doc/pin_order_870.csv`,
 `doc/pin_order_900.csv`, `doc/pin_order_900f.csv`, `doc/pin_order_900s.csv`,
-`doc/pin_order_900m.csv`, `doc/pin_order_1000.csv`), the spare map and
-its use, power and drop, the grade's interface arcs against the 900m
-views, and what the cluster provides.
+`doc/pin_order_900m.csv`, `doc/pin_order_1000.csv`,
+`doc/pin_order_1000b.csv`), the spare map and its use, power and drop, the
+grade's interface arcs against the 900m views and 1000b's against 1000's,
+and what the cluster provides.
 
 ## Building
 
@@ -228,6 +288,14 @@ make grade-arcs   # the grade's hand-off arcs against the 900m folder's (grade-a
 make grade-bench  # the grade's bench at 1.0 ns (the sign-off command's lock, design and bench checks)
 make grade-drop-map               # the static drop map of the grade and of 900m, from their whole sign-off runs
 make grade-drop-whatif            # the grade's drop with the core M5 straps moved or doubled, solved on its layout in memory
+make grade-b      # revision 1000b, the grade's power recovery: every stage in build/flow_1000b, ECO rounds and spares
+make grade-b-checks               # the own checks on 1000b (grade-b-checks-bad: each on its bad input, the stale chain report too)
+make grade-b-equiv                # 1000b's netlist proved equal to the twice-patched RTL (grade-b-equiv-bad: a fault found)
+make grade-b-drop-map             # 1000b's static drop map from its whole sign-off run
+make grade-b-arcs                 # 1000b's hand-off arcs against revision 1000's
+make grade-b-levers               # each lever of 1000b on its own, in build/lever_NAME, through global route
+make grade-breakdown              # revision 1000's power and hold buffers by group, from its whole sign-off run
+make grade-grid-whatif            # the grade's drop on its own, the channel and a 5.4 um grid, solved on its layout in memory
 make read-clear-periods           # the read_clear run of both patched copies at 1.0, 1.1111 and 1.1494 ns, before and after release 1.3.1
 make patch-check  # both patched copies against release 1.3's: RTL byte for byte, bench only in the read_clear run (patch-check-bad)
 make lock         # the project's locked files against the specification's lock
@@ -250,17 +318,21 @@ constraint, macro and supply checks, the equivalence proof of that netlist
 against the RTL, the early sign-off run on the placed design, and the
 floorplan and scan check. The same checks on the 900f revision's patched
 copy run in `make signoff`, which keeps continuous integration within
-about 20 minutes (1,061 s in a fresh clone of commit `c9bb113` with HOME
-unset, beside the release run, with 31 s for the grade's bench; run
-`s19`).
+about 20 minutes (1,066 s in a fresh clone of commit `ee396a2` with HOME
+unset, beside the release run and the hand-off build, with 36 s for the
+grade's bench; run `s20`). Revision 1000b needs no step of its own: its
+bench is the grade's.
 
-`make signoff` counts the sign-off command's exit status: revision 1000's
-verdict is OPEN, which exits 0, since its only failed items are on the
-pending list; the step's line in the output shows the verdict.
+`make signoff` counts the sign-off command's exit status. An OPEN verdict,
+whose failed items are all on the pending list, exits 0 too, so the step's
+line in the output shows the verdict; at this release every revision's is
+PASS.
 
 Run one `make` call at a time in a build folder (one call with `-j` is
 safe): two calls side by side rewrite the same stage's input checksum file,
-and one of them stops (seen in run `s16`).
+and one of them stops (seen in run `s16`). `make -n signoff` is not a dry
+run: the target's recipe calls make, so make runs it, and each sign-off run
+it starts empties its output folder (seen in run `n05`).
 
 ## Tools
 
@@ -297,7 +369,11 @@ specification's limits at 1.0 ns (`signoff/dab_engine_1000.limits.toml`)
 and reads the twice-patched copy's design description with the core clock
 at 1.0 ns (`build/grade/design.json`), its synthesis at 1.0 ns and the
 layout of `build/flow_1000/15_spare`, with a `[frozen]` table against the
-870 MHz layout that keeps pins, pin order, outline and ports. The checks that the sign-off
+870 MHz layout that keeps pins, pin order, outline and ports. Revision
+1000b is signed off with `signoff/dab_engine_1000b.toml`, which includes its
+own copy of those limits (`signoff/dab_engine_1000b.limits.toml`), reads
+the same design description and revision 1000's synthesis, and the layout
+of `build/flow_1000b/15_spare`, with the same `[frozen]` table. The checks that the sign-off
 command does not make are the project's own (`make own-checks`,
 `make cycles-check`, `make handoff-check`), and each is seen to fail on a
 bad input (`make own-checks-bad`, `make handoff-check-bad`).
