@@ -160,8 +160,10 @@ it needs first.
        from, and whether the checkout had uncommitted changes
 
 The manifest reads with ``sha256sum -c manifest.sha256`` from inside the
-folder. ``make views``, ``make views-900``, ``make gds``, ``make eco`` and
-``make feco`` still give the single views in the flow's own folders.
+folder. The folders of a release are built in a clone of the release
+commit, so that each manifest names that commit and a clean tree. ``make
+views``, ``make views-900``, ``make gds``, ``make eco`` and ``make feco``
+still give the single views in the flow's own folders.
 
 Sign-off times each mode at three corners (slow with maximum RC, typical,
 and fast with minimum RC), but the ASAP7 kit has a single set of extraction
@@ -245,8 +247,11 @@ correctly once its own check lists no flop or SRAM input and no port.
 ``make handoff-check`` reads every folder back: the manifest, the abstract
 into the layout tool, each timing view into the timer, and the GDS into
 KLayout, and it compares the abstract's outline and pin shapes with the
-layout's DEF. ``make handoff-check-bad`` shows each of these, and the SDC
-comparison, failing on a broken copy.
+layout's DEF. Given the release commit (``make handoff-check
+RELEASE_COMMIT=<commit>``), it also fails on a manifest that names another
+commit or a dirty tree, or whose commit it cannot read. ``make
+handoff-check-bad`` shows each of these, and the SDC comparison, failing on
+a broken copy.
 
 The 1 GHz grade's arcs
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -48,7 +48,11 @@ TIMER := sta -no_splash -exit
 # the project's SDC takes its reference register afresh in each timer run, nearest the mean of that
 # corner, so the hand-off has an SDC of each mode for each corner, naming that corner's register
 
-.PHONY: handoff handoff-check handoff-check-bad pin-order $(addprefix handoff-check-,$(REVISIONS))
+# a release's folders are built in the release clone; RELEASE_COMMIT, when set, makes the check
+# fail on a manifest that names another commit or a dirty tree
+RELEASE_COMMIT ?=
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-commit-bad pin-order $(addprefix handoff-check-,$(REVISIONS))
 
 handoff: $(foreach revision,$(REVISIONS),$(HANDOFF)/$(revision)/manifest.sha256)
 
@@ -190,6 +194,7 @@ handoff-check-$(1): $(HANDOFF)/$(1)/manifest.sha256 $(FLOW_$(1))/$(STAGE_$(1))/$
 	    scripts/read_liberty.tcl scripts/read_gds.py scripts/pin_shapes.py
 	@mkdir -p $(HANDOFF_WORK)/$(1)/check
 	cd $(HANDOFF)/$(1) && sha256sum --check --quiet manifest.sha256 && echo "PASS: $(HANDOFF)/$(1) matches its manifest"
+	$(if $(RELEASE_COMMIT),python3 scripts/handoff_manifest.py --check-commit $(RELEASE_COMMIT) $(HANDOFF)/$(1))
 	$$(call read_abstract,$(HANDOFF)/$(1)/$(DESIGN).lef,$$$$(grep -m1 '^PINS ' $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def | cut -d' ' -f2),$(HANDOFF_WORK)/$(1)/check/lef.log)
 	$$(call read_views,$(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(DESIGN)_$(corner).lib),$$$$(grep -c '^[a-z]*,[0-9]' $(HANDOFF)/$(1)/pin_order.csv),$(HANDOFF_WORK)/$(1)/check/liberty.log)
 	$$(call read_gds,$(HANDOFF)/$(1)/$(DESIGN).gds,$(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def)
@@ -205,7 +210,7 @@ handoff-check: $(addprefix handoff-check-,$(REVISIONS))
 # changed file under the manifest, and an SDC without the output delays of n_sgr_valid
 BAD := $(HANDOFF_WORK)/bad
 HANDOFF_870 := $(HANDOFF)/870
-handoff-check-bad: $(HANDOFF_870)/manifest.sha256 $(HANDOFF_WORK)/870/func/compare.txt
+handoff-check-bad: $(HANDOFF_870)/manifest.sha256 $(HANDOFF_WORK)/870/func/compare.txt handoff-commit-bad
 	rm -rf $(BAD) && mkdir -p $(BAD)
 	sed 's/LAYER M4 ;/LAYER M42 ;/' $(HANDOFF_870)/$(DESIGN).lef > $(BAD)/unknown_layer.lef
 	! ( $(call read_abstract,$(BAD)/unknown_layer.lef,652,$(BAD)/unknown_layer.log) )
@@ -232,4 +237,32 @@ handoff-check-bad: $(HANDOFF_870)/manifest.sha256 $(HANDOFF_WORK)/870/func/compa
 	grep -q "^FAIL: .*n_sgr_valid" $(BAD)/sdc/compare.log
 	@echo "PASS: every read-back and the SDC comparison fail on their broken inputs"
 
-.DEFAULT_GOAL := $(handoff_goal)
+# the commit check on copies of the 870 MHz manifest, against RELEASE_COMMIT or else HEAD: the copy
+# at that commit with a clean tree passes, and those marked dirty, naming the commit's parent, or
+# with the commit line removed or unreadable fail
+COMMIT_BAD := $(HANDOFF_WORK)/commit_bad
+CHECKED_COMMIT := $(or $(RELEASE_COMMIT),HEAD)
+# a copy with its own header lines: COPY, LINES
+commit_copy = mkdir -p $(COMMIT_BAD)/$(1) && { cat $(COMMIT_BAD)/title; printf '%s\n' $(2); cat $(COMMIT_BAD)/sums; } \
+	> $(COMMIT_BAD)/$(1)/manifest.sha256
+check_commit = python3 scripts/handoff_manifest.py --check-commit $(CHECKED_COMMIT) $(COMMIT_BAD)/$(1)
+# the check on a copy, which must fail with a message: COPY, MESSAGE
+failing_commit = ! $(call check_commit,$(1)) 2> $(COMMIT_BAD)/$(1).log; status=$$?; \
+	cat $(COMMIT_BAD)/$(1).log; test $$status -eq 0 && grep -q "^FAIL: .*$(2)" $(COMMIT_BAD)/$(1).log
+handoff-commit-bad: $(HANDOFF_870)/manifest.sha256 scripts/handoff_manifest.py
+	rm -rf $(COMMIT_BAD) && mkdir -p $(COMMIT_BAD)
+	head -1 $< > $(COMMIT_BAD)/title
+	grep -v '^#' $< > $(COMMIT_BAD)/sums
+	commit=$$(git rev-parse --verify "$(CHECKED_COMMIT)^{commit}") && \
+	parent=$$(git rev-parse --verify "$$commit^") && \
+	$(call commit_copy,clean,"# commit $$commit" "# tree clean") && \
+	$(call commit_copy,dirty,"# commit $$commit" "# tree dirty: 1 paths differ from the commit" "#    M README.md") && \
+	$(call commit_copy,parent,"# commit $$parent" "# tree clean") && \
+	$(call commit_copy,no_commit,"# tree clean") && \
+	$(call commit_copy,unreadable,"# commit $$(echo $$commit | cut -c1-12)" "# tree clean")
+	$(call check_commit,clean)
+	$(call failing_commit,dirty,a dirty tree)
+	$(call failing_commit,parent,not the release's)
+	$(call failing_commit,no_commit,no commit line)
+	$(call failing_commit,unreadable,no commit line)
+	@echo "PASS: the commit check fails on a dirty tree, another commit and a missing or unreadable commit line"

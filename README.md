@@ -253,7 +253,11 @@ of every revision after the first, the map of the free spare cells for the
 commit): `870`, `900`, `900f`, `900s`, `900m`, `1000` and `1000b`. The
 grade's hand-off is `1000b` from release 1.4 on: the same function, netlist,
 outline and pins as `1000`, with 0.7% more of the 2% drop budget left to
-the cluster. `doc/integration.rst` describes the
+the cluster. A release's folders are built in the release clone at the
+release commit, so that each manifest names that commit and a clean tree.
+`make handoff-check RELEASE_COMMIT=<commit>` then also fails on a manifest
+that names another commit, a dirty tree, or no commit that it can read.
+`doc/integration.rst` describes the
 folders, the `ID` of each revision, the pin orders (`doc/pin_order_870.csv`,
 `doc/pin_order_900.csv`, `doc/pin_order_900f.csv`, `doc/pin_order_900s.csv`,
 `doc/pin_order_900m.csv`, `doc/pin_order_1000.csv`,
@@ -301,6 +305,8 @@ make patch-check  # both patched copies against release 1.3's: RTL byte for byte
 make lock         # the project's locked files against the specification's lock
 make handoff      # every revision's hand-off folder, each with its manifest
 make handoff-check                # every hand-off view read back, the abstract against the layout
+make handoff-check RELEASE_COMMIT=<commit>   # the same, each manifest naming that commit and a clean tree
+make handoff-commit-bad           # the commit check on manifests marked dirty, of another commit, or without a commit
 make own-checks STAGE=12_final    # scan shift, reset, SLVT share, floorplan, clock trees
 make own-checks-bad               # each own check on its bad input, which it must fail
 make cycles-check # the workload on each revision's RTL and final netlist, with one cycle count
