@@ -95,6 +95,8 @@ $(FLOW)/1_synth_cpc2/inputs.sha256: tools/synth.tcl $(RTL) $(FUNC_SDC)
 $(FLOW)/2_floorplan/inputs.sha256: flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/1_synth/$(DESIGN).v
 $(FLOW)/3_pdn/inputs.sha256: flow/pdn.tcl flow/channel_straps.tcl flow/settings.tcl $(FLOW)/2_floorplan/$(DESIGN).odb
 $(FLOW)/4_scan_swap/inputs.sha256: flow/scan_swap.tcl flow/settings.tcl $(FLOW)/3_pdn/$(DESIGN).odb
+# a placement density other than the released one enters the digest only when it is set
+SETTINGS_5_global_place := $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 $(FLOW)/5_global_place/inputs.sha256: flow/global_place.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/4_scan_swap/$(DESIGN).odb
 $(FLOW)/6_scan_stitch/inputs.sha256: flow/scan_stitch.tcl flow/settings.tcl $(FLOW)/5_global_place/$(DESIGN).odb
 $(FLOW)/7_detail_place/inputs.sha256: flow/detail_place.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW)/6_scan_stitch/$(DESIGN).odb

@@ -14,6 +14,8 @@ set_dont_use $dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# target density, released or PLACE_DENSITY
+if {[info exists ::env(PLACE_DENSITY)]} { set place_density $::env(PLACE_DENSITY) }
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # the fences of the floorplan guide global placement alone; the port buffers, the clock tree and

@@ -176,6 +176,11 @@ Three attempts were made, each on the full set of levers.
        the placement script, not a setting)
      - 39.84
 
+The target density has since become the placement stage's setting
+``PLACE_DENSITY`` (0.62 when unset), so attempt 3 can be rebuilt from
+committed files as ``PLACE_DENSITY=0.75`` on revision 1000b's settings. It
+has not been rebuilt with the setting yet, and its figure is the copy's.
+
 Recovery by sizing was tried as well, on revision 1000b's tree stage and
 on revision 1000: the repair's power recovery at global route
 (``repair_timing -recover_power 100`` at the setup margin, thresholds
