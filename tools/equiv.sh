@@ -37,6 +37,12 @@ python3 scripts/remove_ports.py "$netlist" "$work/inputs/netlist.v" scan_out || 
 list=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@LIBERTY@|${list%, }|" -e "s|@STAGES@|$stages|" tools/equiv.yaml.in > "$work/job.yaml"
 
+# register clock gates from synthesis stand for the rtl's enables, and layout may clone them; off
+# unless a revision asks, so that the other proofs and their pass lines stay as they are
+if [ "${EQUIV_CLOCK_GATES:-}" = enables ]; then
+    printf 'clock_gates: as_enables\ncloned_gates: allow\n' >> "$work/job.yaml"
+fi
+
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?

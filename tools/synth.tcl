@@ -34,7 +34,19 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # joined, dropped as constant or stored inverted
 set_design_rules -same_polarity
 set_register_policy keep
-set_keep_registers
+if {![info exists ::env(SYNTH_KEEP_REGISTERS)] || $::env(SYNTH_KEEP_REGISTERS)} {
+    set_keep_registers
+}
+
+# register clock gates, off for the released revisions
+# the gate is named so that its drive suits a clock leaf, and the synchronizers and the apb domain
+# are left out, since a gated synchronizer can miss a toggle
+set gating [expr {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""}]
+if {$gating} {
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) \
+        -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS) \
+        -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+}
 
 # lanes and the register file stay whole, so that the floorplan can measure their logic by name
 set_keep_hierarchy {dab_lane dab_regs}
@@ -48,6 +60,7 @@ synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/dab_engine.v
 write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 write_register_record -flat $out_dir/registers.txt
+if {$gating} { write_hints $out_dir/hints }
 
 report_design_area > $out_dir/area.rpt
 report_cell_usage > $out_dir/cells.rpt
