@@ -110,9 +110,11 @@ $(FLOW)/12_final/inputs.sha256: flow/final.tcl flow/clock_report.tcl $(TIMING) $
 $(FLOW)/13_eco/inputs.sha256: flow/eco.tcl tools/eco_steps.tcl flow/clock_report.tcl scripts/eco_rounds.py \
 	$(ECO_CONFIG) $(TIMING) $(FLOW)/12_final/$(DESIGN).odb
 
-# a revision may take another's synthesized netlist as it stands (SYNTH_FROM, its stage folder)
+# a revision may take another's synthesized netlist as it stands (SYNTH_FROM, its stage folder), and
+# may edit the netlist after synthesis (SYNTH_AFTER, a command given the folder)
 $(FLOW)/1_synth/$(DESIGN).v: $(FLOW)/1_synth/inputs.sha256
 	$(if $(SYNTH_FROM),cp -r $(SYNTH_FROM)/. $(@D)/,$(call synthesis,$(@D),$(CHANNELS_PER_CYCLE),$(FUNC_SDC),$(SYNTH_RTL)))
+	$(if $(SYNTH_AFTER),$(SYNTH_AFTER) $(@D))
 
 $(FLOW)/1_synth_cpc2/$(DESIGN).v: $(FLOW)/1_synth_cpc2/inputs.sha256
 	$(call synthesis,$(@D),2,$(FUNC_SDC),$(RTL))
@@ -199,7 +201,7 @@ $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 # every revision, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each
 # follows its inputs' content
-signoff: final eco feco spare meco grade grade-b
+signoff: final eco feco spare meco grade grade-b grade-c
 	@failed=""; \
 	$(MAKE) --no-print-directory feco-bench || failed="$$failed bench-900f"; \
 	$(MAKE) --no-print-directory patch-check || failed="$$failed patch-check"; \
@@ -222,6 +224,9 @@ signoff: final eco feco spare meco grade grade-b
 	signoff run $(GRADE_B_CONFIG) || failed="$$failed sign-off-1000b"; \
 	$(MAKE) --no-print-directory grade-b-checks || failed="$$failed own-checks-1000b"; \
 	$(MAKE) --no-print-directory grade-b-equiv || failed="$$failed equivalence-1000b"; \
+	signoff run $(GRADE_C_CONFIG) || failed="$$failed sign-off-1000c"; \
+	$(MAKE) --no-print-directory grade-c-checks || failed="$$failed own-checks-1000c"; \
+	$(MAKE) --no-print-directory grade-c-equiv || failed="$$failed equivalence-1000c"; \
 	$(MAKE) --no-print-directory cycles-check || failed="$$failed cycles"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
@@ -349,3 +354,5 @@ include scripts/grade_b.mk
 include scripts/grid.mk
 include scripts/restitch.mk
 include scripts/breakdown.mk
+include scripts/grade_c.mk
+include scripts/idle.mk

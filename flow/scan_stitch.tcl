@@ -13,6 +13,8 @@ proc driver {net} {
     return NULL
 }
 
+if {[info exists ::env(GATE_SPLIT_SPAN)]} { source flow/gate_split.tcl }
+
 # the clock port behind a clock pin, through clock gates and the buffers and inverters of the net
 proc clock_port {net} {
     while {$net ne "NULL"} {

@@ -198,7 +198,7 @@ workload_netlist_900m = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.
 
 cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v \
 	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(GRADE_FLOW)/15_spare/$(DESIGN).v \
-	$(GRADE_B_FLOW)/15_spare/$(DESIGN).v $(CYCLE_INPUTS) \
+	$(GRADE_B_FLOW)/15_spare/$(DESIGN).v $(GRADE_C_FLOW)/15_spare/$(DESIGN).v $(CYCLE_INPUTS) \
 	$(FECO_RTL) $(FECO_BENCH) $(MECO_RTL) $(MECO_BENCH)
 	@mkdir -p $(CYCLES)
 	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
@@ -213,12 +213,13 @@ cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14
 	@$(call cycles_run,rtl_1000,$(call workload_rtl_900m,rtl_1000,$(PERIOD_grade)))
 	@$(call cycles_run,1000,$(call workload_netlist_900m,1000,$(GRADE_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@$(call cycles_run,1000b,$(call workload_netlist_900m,1000b,$(GRADE_B_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
+	@$(call cycles_run,1000c,$(call workload_netlist_900m,1000c,$(GRADE_C_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
 	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --rtl rtl_900m=$(CYCLES)/rtl_900m.log \
 	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log \
 	    --netlist 14_feco=$(CYCLES)/14_feco.log --netlist 15_spare=$(CYCLES)/15_spare.log \
 	    --netlist 16_meco=$(CYCLES)/16_meco.log --rtl rtl_1000=$(CYCLES)/rtl_1000.log --netlist 1000=$(CYCLES)/1000.log \
-	    --netlist 1000b=$(CYCLES)/1000b.log
+	    --netlist 1000b=$(CYCLES)/1000b.log --netlist 1000c=$(CYCLES)/1000c.log
 
 # The check must fail on a copy of the 900 MHz netlist whose slot timer bit 0 is stuck at 0,
 # which stretches the sample slots and fails the bench, and on an rtl log whose count is raised by one.

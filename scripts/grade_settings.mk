@@ -102,3 +102,64 @@ REVISION_SETTINGS := ; revision=$(REVISION) FLOW_DIR=$(FLOW_DIR) CORE_PERIOD_PS=
 	SCAN_RESTITCH=$(SCAN_RESTITCH) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
 	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) CLOCK_SRAM_BUFFER=$(CLOCK_SRAM_BUFFER) HOLD_BUFFERS=$(HOLD_BUFFERS)
 endif
+
+# revision 1000c: the clock gating of the grade, in its own folder, synthesized again from the
+# twice-patched copy with register clock gates, in revision 1000's outline, macro columns and pins,
+# with revision 1000b's five levers
+GRADE_C_FLOW := build/flow_1000c
+
+ifeq ($(GRADE),1000c)
+SYNTH_RTL := $(MECO_RTL)
+export REVISION := 1000c
+export FLOW_DIR := $(FLOW)
+export CORE_PERIOD_PS := 1000
+export FLOORPLAN_COLUMNS := build/flow/2_floorplan/floorplan.rpt
+$(FLOW)/2_floorplan/inputs.sha256: $(FLOORPLAN_COLUMNS)
+ECO_CONFIG := signoff/$(DESIGN)_1000c.toml
+ECO_SIGNOFF := build/signoff/eco_1000c
+ECO_TABLE_OPTIONS := --period 1000 --base "revision 1000c's routed layout"
+export SPARE_START := 13_eco
+export SPARE_CHAINS := 8_cts
+export SPARE_CLUSTER_REACH := 19.0
+export SPARE_KIND_REACH := 20.0
+
+# register clock gates: one leaf-strength gate, at least 4 and at most 24 registers behind each, so
+# that its slew at a leaf's load stays within the 50 ps aim at TT (the plan's section on clock
+# gating derives both); none on a synchronizer or in the apb domain
+export SYNTH_CLOCK_GATE := ICGx5_ASAP7_75t_R
+export SYNTH_CLOCK_GATE_MIN_BITS := 4
+export SYNTH_CLOCK_GATE_MAX_BITS := 24
+export SYNTH_CLOCK_GATE_EXCEPT := u_core_reset u_apb_reset u_cfg_sync.u_request_sync u_cnt_sync.u_request_sync u_regs
+SETTINGS_1_synth := CHANNELS_PER_CYCLE=$(CHANNELS_PER_CYCLE) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
+	SYNTH_CLOCK_GATE_EXCEPT=$(SYNTH_CLOCK_GATE_EXCEPT)
+
+# the gates' test enables onto scan_en, where synthesis tied them low
+SYNTH_AFTER := python3 scripts/gate_test_enable.py
+$(FLOW)/1_synth/inputs.sha256: scripts/gate_test_enable.py
+
+# gates split after global placement, so that each copy drives the registers of one leaf region
+export GATE_SPLIT_SPAN := 30
+$(FLOW)/6_scan_stitch/inputs.sha256: flow/gate_split.tcl
+
+# revision 1000b's five levers
+export CORE_GRID := channels
+export SCAN_RESTITCH := 1
+export ECO_HOLD_MARGIN_PS := 10
+export ECO_HOLD_TARGET_PS := 2
+export HOLD_BUFFERS := HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export CLOCK_SLEW_PS := 50
+export CLOCK_SRAM_BUFFER := BUFx12_ASAP7_75t_R
+export SETUP_MARGIN_PS := 2
+export HOLD_MARGIN_PS := 10
+
+SETTINGS_15_spare := SPARE_START=$(SPARE_START) SPARE_CHAINS=$(SPARE_CHAINS) \
+	SPARE_CLUSTER_REACH=$(SPARE_CLUSTER_REACH) SPARE_KIND_REACH=$(SPARE_KIND_REACH)
+CHECKS := build/checks_1000c
+STAGE_CHECK_SETTINGS_15_spare := SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_SOURCES="$(MECO_RTL)" RESET_NAME=rtl_1000c
+REVISION_SETTINGS := ; revision=$(REVISION) FLOW_DIR=$(FLOW_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) CORE_GRID=$(CORE_GRID) \
+	SCAN_RESTITCH=$(SCAN_RESTITCH) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
+	CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) CLOCK_SRAM_BUFFER=$(CLOCK_SRAM_BUFFER) HOLD_BUFFERS=$(HOLD_BUFFERS) \
+	GATE_SPLIT_SPAN=$(GATE_SPLIT_SPAN)
+endif
