@@ -18,7 +18,8 @@ import sys
 
 SLVT_LIMIT = 0.25
 SLVT_AIM = 0.20
-UTILIZATION = 0.52
+# a revision whose synthesis gives another cell area in the frozen outline names its own start
+UTILIZATION = float(os.environ.get("FLOORPLAN_UTILIZATION", "0.52"))
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 3.5
 ASPECT_TOLERANCE = 0.05
@@ -143,9 +144,9 @@ def main():
     start = placed_cells == 0 and any(master.startswith("SDF") for master, _ in components)
     if start and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {100 * utilization:.2f}% is off the floorplan target of "
-                        f"{100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}")
+                        f"{100 * UTILIZATION:.2f}% +-{100 * UTILIZATION_TOLERANCE:.0f}")
     if start:
-        target = f"floorplan target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}"
+        target = f"floorplan target {100 * UTILIZATION:.2f}% +-{100 * UTILIZATION_TOLERANCE:.0f}"
     elif placed_cells:
         target = "placed, no target"
     else:

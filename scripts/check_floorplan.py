@@ -7,11 +7,13 @@ START_DEF is the design before placement with the scan flops in (utilization at 
 PLACED_DEF the placed and stitched design. Exits 1 on any miss, and prints each one.
 An unused spare flop (named spare_*, its clock on a tie cell's net) may be on no chain.
 """
+import os
 import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 0.52
+# a revision whose synthesis gives another cell area in the frozen outline names its own start
+UTILIZATION = float(os.environ.get("FLOORPLAN_UTILIZATION", "0.52"))
 ASPECT = 3.5
 CHAINS = 16
 TOP_SIGNAL_LAYER = 7
@@ -156,7 +158,7 @@ def check_start(design, sizes, row_height):
         area += width * height
     utilization = area / ((ux - lx) * (uy - ly))
     if abs(utilization - UTILIZATION) > 0.005:
-        fail(f"start utilization {100 * utilization:.2f}%, target {100 * UTILIZATION:.0f}%")
+        fail(f"start utilization {100 * utilization:.2f}%, target {100 * UTILIZATION:.2f}%")
     return utilization
 
 

@@ -138,6 +138,10 @@ SETTINGS_1_synth := CHANNELS_PER_CYCLE=$(CHANNELS_PER_CYCLE) SYNTH_CLOCK_GATE=$(
 SYNTH_AFTER := python3 scripts/gate_test_enable.py
 $(FLOW)/1_synth/inputs.sha256: scripts/gate_test_enable.py
 
+# the gates replace about 9,000 enable multiplexers, so the gated netlist starts at 50.12% of the
+# frozen outline (11,139.4 um2 of cells with their scan twins), where revision 1000's started at 52.23%
+export FLOORPLAN_UTILIZATION := 0.5012
+
 # gates split after global placement, so that each copy drives the registers of one leaf region
 export GATE_SPLIT_SPAN := 30
 $(FLOW)/6_scan_stitch/inputs.sha256: flow/gate_split.tcl
