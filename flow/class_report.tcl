@@ -34,6 +34,10 @@ set classes {
     core_inputs        {ports_in {n_* s_*}}
     all_endpoints      {all {}}
 }
+# the enables of register clock gates, where synthesis made them
+if {[llength [get_cells -quiet *clockgate*]]} {
+    set classes [linsert $classes end-2 clock_gate_enable {to {*clockgate*}}]
+}
 
 proc class_paths {kind patterns delay corner} {
     switch $kind {
@@ -93,4 +97,35 @@ foreach {name spec} $classes {
     puts $report [format "%-19s %9.1f %9.1f  %s" $name {*}$values $worst]
 }
 puts $report [format "slvt %.1f%% of cells" [slvt_share]]
+
+# register clock gates and the registers behind them, by unit
+set block [ord::get_db_block]
+set units {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clockgate* [$inst getName]]} continue
+    set registers 0
+    set unit ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        incr registers
+        if {$unit eq ""} { regexp {^([^.]+)} [[$iterm getInst] getName] -> unit }
+    }
+    if {[string match u_regs.* $unit]} { set unit u_regs }
+    dict incr units $unit.gates
+    dict incr units $unit.registers $registers
+}
+if {[dict size $units]} {
+    puts $report ""
+    puts $report [format "%-19s %6s %9s" unit gates registers]
+    set total_gates 0
+    set total_registers 0
+    foreach unit [lsort -unique [lmap key [dict keys $units] { regsub {\.(gates|registers)$} $key {} }]] {
+        set gates [dict get $units $unit.gates]
+        set registers [dict get $units $unit.registers]
+        incr total_gates $gates
+        incr total_registers $registers
+        puts $report [format "%-19s %6d %9d" $unit $gates $registers]
+    }
+    puts $report [format "%-19s %6d %9d" all $total_gates $total_registers]
+}
 close $report

@@ -36,6 +36,7 @@ WEST_GROUPS = [("APB", "apb_"), ("clock", "core_"), ("test", "scan_"), ("test", 
 
 CLOCK_PORT = "core_clk"
 CLOCK_COLOR = 0xe4002b
+GATE_COLOR = 0xffffff
 TREE_COLOR = 0x8b0000
 TRUNK_PREFIX = "clock_trunk_"
 CLOCK_MASTERS = ("BUF", "INV", "ICG")
@@ -332,6 +333,7 @@ def main():
     # layers from the top down
     picture = Picture(1.0 / scale)
     clock_markers = picture.layer(CLOCK_COLOR, 0x000000, 0, 1)
+    gate_markers = picture.layer(GATE_COLOR, 0x000000, 0, 2)
     trunk_wires = picture.layer(CLOCK_COLOR)
     tree_wires = picture.layer(TREE_COLOR)
     halo = picture.layer(0xffffff)
@@ -419,6 +421,13 @@ def main():
         master, x, y, orient = design["components"][drivers[net]]
         clock_markers.insert(placed_box(masters[master], x, y, orient, scale).enlarged(round(0.8 * scale)))
 
+    # register clock gates from synthesis and their split copies
+    register_gates = [entry for name, entry in cells.items() if "clockgate" in name and entry[0].startswith("ICG")]
+    for master, x, y, orient in register_gates:
+        gate_markers.insert(placed_box(masters[master], x, y, orient, scale).enlarged(round(0.5 * scale)))
+    if register_gates:
+        print(f"register clock gates {len(register_gates)}")
+
     # title and legend under the die
     left = um(die.left) - WEST_MARGIN + 1
     picture.text(f"{design['name']} routed, {def_path}", left, um(die.top) + 2.3, 2.6)
@@ -432,6 +441,8 @@ def main():
                                 (clock_markers, db.DBox(1.6, 0.2, 3.4, 2.2))]),
         (f"clock tree, {TREE_LEVELS} levels", [(tree_wires, db.DBox(0, 1.2 - TREE_WIDTH / 2, 5, 1.2 + TREE_WIDTH / 2))]),
     ]
+    if register_gates:
+        entries.append((f"register clock gates ({len(register_gates)})", [(gate_markers, db.DBox(1.6, 0.2, 3.4, 2.2))]))
     for index, (name, swatches) in enumerate(entries):
         x = left + (index % LEGEND_COLUMNS) * LEGEND_STEP
         y = um(die.bottom) - 13 - (index // LEGEND_COLUMNS) * 6.5

@@ -114,4 +114,14 @@ grade-c-census: $(MECO_SRC)/applied $(GRADE_FLOW)/1_synth/$(DESIGN).v $(CELL_COP
 	    $(CENSUS)/base_activity.tsv $(CENSUS)/nokeep > $(CENSUS)/census.rpt
 	@cat $(CENSUS)/census.rpt
 
+
+# the revision's interface arcs against revision 1000b's, at each corner
+grade-c-arcs: $(HANDOFF)/1000b/manifest.sha256 $(HANDOFF)/1000c/manifest.sha256 scripts/compare_arcs.py
+	@mkdir -p $(HANDOFF_WORK)/1000c
+	@for corner in $(CORNERS); do \
+	    python3 scripts/compare_arcs.py $(HANDOFF)/1000b/$(DESIGN)_$$corner.lib $(HANDOFF)/1000c/$(DESIGN)_$$corner.lib \
+	        $(HANDOFF_WORK)/1000c/arcs_$$corner.txt || exit 1; \
+	done
+
+.PHONY: grade-c-arcs
 .DEFAULT_GOAL := $(grade_c_goal)
