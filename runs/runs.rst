@@ -162,6 +162,36 @@ and the sign-off command's output for each sign-off run in
      - 0
      - 83,272
      - 13,085.2
+   * - ``q04``
+     - twice-patched copy with 422 register gates, 1000c's settings without the split
+     - final
+     - +28.3
+     - 0
+     - +14.4
+     - 0 (8 edges over their adjusted capacity)
+     - 0
+     - 77,859
+     - 12,407.9
+   * - ``q02``
+     - the same, 1000c, gates split into 644 at a 30 um span
+     - final, then one ECO round (no change)
+     - +25.6
+     - 0
+     - +15.2
+     - 0 (7 edges over their adjusted capacity)
+     - 0
+     - 77,746
+     - 12,456.9
+   * - ``q03``
+     - the same, 1000c
+     - spares, 96 clusters on a 19 um grid
+     - +25.6
+     - 0
+     - +15.2
+     - --
+     - 0
+     - 79,186
+     - 12,650.0
 
 Sign-off runs
 -------------
@@ -169,7 +199,9 @@ Sign-off runs
 Each is a whole run of the sign-off command on a routed GDS. Partial runs
 that decided something (``e01``, ``e02``, ``m01``, the grade's drop
 analysis ``k08``, the breakdown of revision 1000 ``n01``, the grid
-comparison ``n02`` and the levers' power ``n04``) are in their own records,
+comparison ``n02``, the levers' power ``n04``, the gating census ``q01``,
+the tree builds ``q02``, the gating steps' power ``q04`` and the idle power
+estimate ``q05``) are in their own records,
 and so are the runs of the
 project's own checks (``g01``, ``h01`` to ``h04``, ``k04``) and of the
 900f and 900m benches (``b01``, ``b02``, and ``k06`` for the read_clear
@@ -346,3 +378,15 @@ run's stimulus at three core periods).
      - --
      - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2, +44.3
      - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3, +16.5
+   * - ``q03``
+     - ``q02``, 1000c, ``--record``
+     - PASS, 29 passed
+     - --
+     - +39.0
+     - +15.0
+   * - ``q03``
+     - ``q02``, 1000c, ``--release``
+     - PASS, 30 passed
+     - --
+     - +39.0
+     - +15.0

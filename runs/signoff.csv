@@ -35,6 +35,24 @@ dab_engine-1000b,setup_slack_ns,0.04433
 dab_engine-1000b,synth_cells,73482
 dab_engine-1000b,timed_endpoints,72428
 dab_engine-1000b,wire_length_um,652847
+dab_engine-1000c,bench_cycles,34925
+dab_engine-1000c,bench_drain_cycles_max,1023
+dab_engine-1000c,bench_sample_rate_pct,99.67
+dab_engine-1000c,bench_single_drain_cycles_max,1023
+dab_engine-1000c,bench_single_sample_rate_pct,99.65
+dab_engine-1000c,cell_area_um2,12650
+dab_engine-1000c,core_area_um2,44643.7
+dab_engine-1000c,die_area_um2,46873.6
+dab_engine-1000c,excepted_endpoints,2472
+dab_engine-1000c,exceptions,12
+dab_engine-1000c,hold_slack_ns,0.015001
+dab_engine-1000c,max_delays_ns,11
+dab_engine-1000c,period_ns,1
+dab_engine-1000c,power_mw,112.413
+dab_engine-1000c,setup_slack_ns,0.039023
+dab_engine-1000c,synth_cells,64249
+dab_engine-1000c,timed_endpoints,73590
+dab_engine-1000c,wire_length_um,667664
 dab_engine-870,bench_cycles,34925
 dab_engine-870,bench_drain_cycles_max,1023
 dab_engine-870,bench_sample_rate_pct,99.67
