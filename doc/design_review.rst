@@ -10,7 +10,9 @@ metal-only change of the 900m revision (release 1.2) gave S1 to S7, and the
 1 GHz grade, revision 1000 (release 1.3), gave G1 to G4. The grade's
 sign-off found G5, and the correction of G5 found G6 (release 1.3.1); the
 review of the release 1.3.1 work gave T1 to T5, and the review of the power
-recovery of the grade, revision 1000b (release 1.4), gave P1 to P6. Each
+recovery of the grade, revision 1000b (release 1.4), gave P1 to P6. The
+review of release 1.4 gave N1 and N2, and the review of the clock gating of
+the grade, revision 1000c (release 1.5), gave Q1 to Q9. Each
 row gives the failing case, its severity, the fix now in the plan or the
 interface document, and the testbench run or flow run that covers it. Runs
 named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
@@ -453,3 +455,114 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - CI keeps to the 20-minute aim as near as the grade's bench allows and
        gains no step for 1000b.
      - CI's time in the release record.
+   * - N1
+     - medium
+     - The seven hand-off folders of release 1.4 were built in the working
+       checkout while records were written, so every manifest says "tree
+       dirty" and names another commit than the release's, and an
+       integrator cannot tie the views to the released commit.
+     - A release's hand-off folders are built in the release clone at the
+       release commit. Given ``RELEASE_COMMIT``, ``make handoff-check``
+       fails on a manifest that names another commit, a dirty tree, or no
+       readable commit line.
+     - ``make handoff-commit-bad`` in ``make handoff-check-bad`` (a clean
+       copy passes, a dirty one, one of the parent commit and two without a
+       readable commit fail); the release run's hand-off check with the
+       release commit.
+   * - N2
+     - low
+     - Release 1.4's third power attempt (placement density 0.75) was built
+       from an uncommitted copy of the placement script, so its figure
+       cannot be rebuilt from committed files.
+     - The placement density is a stage setting (``PLACE_DENSITY``), which
+       enters the stage's digest only when set and defaults to the released
+       0.62. Run ``n04`` names the setting.
+     - The released global placement and scan stitch stages were run again
+       with the new scripts and gave the same databases (their next stages
+       were not redone); the release run's DEFs.
+   * - Q1
+     - high
+     - The grade's kept-register setting, which pairs registers by name for
+       the proof and the sign-off's logic check, leaves the enable of a kept
+       register as a multiplexer, so a trial could gate nothing; the tool's
+       automatic mode keeps no hints for the proof.
+     - The census opens with gates by unit. Gating is named (one gate by
+       name, 4 to 24 registers), never automatic. The setting keeps the
+       multiplexers of 194 bits only, and without it synthesis drops 787
+       registers and gates fewer bits, so 1000c keeps the released setting.
+     - Run ``q01``; the proof of the synthesized netlist with hints (run
+       ``q02``); the sign-off's equiv and rtl checks on 1000c (run ``q03``).
+   * - Q2
+     - high
+     - An RTL enable on a register that loads every cycle changes what it
+       holds, so a register-paired proof fails by construction and a cycle
+       comparison would stand in for a proof.
+     - A patch is taken only with a sequential proof at the output ports
+       against the twice-patched copy; an undecided proof means no patch.
+       The gates from synthesis met the power target, so no patch was made.
+     - Runs ``q01`` (the patch as the second attempt) and ``q04`` (the
+       target met without it).
+   * - Q3
+     - high
+     - A gated two-flop synchronizer loses a request toggle that arrives
+       while it is off, and a gated reset synchronizer holds the reset.
+     - No gate on a synchronizer, a reset synchronizer or the APB domain;
+       their 371 registers leave the census's pool.
+     - Run ``q01`` (371 registers left out); the sign-off's crossings check
+       and the bench's APB and reset runs on 1000c (run ``q03``).
+   * - Q4
+     - medium
+     - 1000c needs 41% of the idle units' clock pin power, less the gates'
+       own power and a 0.35 mW spread between layouts; repeated layouts
+       would count as attempts.
+     - The census gives the reachable gain by unit and names the three
+       attempts in advance (gates alone, with an RTL patch, with a least
+       group width of 2); the sign-off's power reads the clock pins'
+       activity of the final netlist.
+     - Runs ``q01`` (5.78 mW reachable) and ``q04`` (the first attempt
+       reached 31.42 mW against 36.84 mW).
+   * - Q5
+     - medium
+     - 1000b's insertion is 376 ps against the 400 ps bar; a gate at the
+       leaf pads every register by its extra delay.
+     - The census measures the gate against a BUFx12 leaf at SS and the
+       same load (+7.6 to +8.6 ps), so the gates stand at the leaves.
+     - The clock tree check on 1000c: 392.2 ps, skew 45.5 ps, port
+       registers 18.5 ps (run ``q03``).
+   * - Q6
+     - high
+     - A tree built with a list of tree nets leaves gated branches
+       unbalanced, and a copy per leaf region then fails the skew bars.
+     - The tree stage builds the tree as released, balancing through the
+       gates, and each gating build is judged on the stage's clock report
+       before routing.
+     - Run ``q02`` (four builds judged, one routed).
+   * - Q7
+     - high
+     - Synthesis takes the gate with the least area per register unless one
+       is named; the smallest gate's slew at a leaf's load is several times
+       the 50 ps aim.
+     - ``ICGx5_ASAP7_75t_R`` is named, with at most 24 registers a gate
+       (34 ps of slew at TT at that load).
+     - Run ``q01``; the sign-off's clock slew (34.1 ps) and electrical
+       checks on 1000c (run ``q03``).
+   * - Q8
+     - high
+     - The proof takes library gates as cells and refuses copies of gates,
+       so a gate that stands for an RTL enable or a copy made in layout
+       cannot pass, and a shared change would alter every released pass
+       line.
+     - A proof setting of 1000c's own (``EQUIV_CLOCK_GATES=enables``) lets a
+       library gate stand for an enable and lets registers take copies of
+       gates; the released proofs do not set it.
+     - ``make grade-c-equiv`` (EQUIVALENT, the pass line names
+       ``clock_gates: as_enables``) and ``make grade-c-equiv-bad`` (run
+       ``q03``, which gives what the bad netlist showed).
+   * - Q9
+     - medium
+     - An RTL patch would be new RTL that needs coverage and mutants in CI,
+       at about 370 s more.
+     - CI gains the full bench checks of a patched copy only if a patch is
+       made, with its steps side by side.
+     - No patch was made, so CI gained no step; its time is in the release
+       record.

@@ -1185,6 +1185,102 @@ From release 1.4 on, revision 1000b is the grade's hand-off: it has the
 same function, netlist, outline and pins as revision 1000, with a third
 of its hold buffers, 0.8 mW less logic power and 0.7% more supply margin.
 
+Clock gating of the 1 GHz grade
+-------------------------------
+
+Revision 1000b's power recovery left its logic power 3.28 mW above the
+grade's target, and the cause was the clock pins of registers that hold
+their value: only 18 unit gates stand in the tree, at the lanes and whole
+units, and they are on whenever their unit has any work. Revision 1000c
+(release 1.5, configuration ``signoff/dab_engine_1000c.toml``) synthesizes
+the twice-patched copy again with register clock gates and lays it out in
+revision 1000's outline, macro columns, pins and pin order, with the
+``[frozen]`` table of revision 1000, revision 1000b's five levers and
+spares by the grade's recipe. The function and the RTL are unchanged.
+Revisions 1000 and 1000b stay as released.
+
+Synthesis gates every register group whose enable it can turn into a
+gate: one kit gate, ``ICGx5_ASAP7_75t_R``, named by its exact name, at
+least 4 and at most 24 registers a gate, and none on the synchronizers, the
+reset synchronizers or the APB domain, where a gate could lose a request
+toggle or hold a reset. The bound of 24 registers keeps the gate's slew at
+TT at 34 ps at its load, within the 50 ps leaf aim, where the smallest gate
+would give about 100 ps. Gating is named rather than automatic, so that
+synthesis keeps the hints that the proof needs. The gates' test enables
+are driven by ``scan_en`` (synthesis ties them low, and a step after
+synthesis moves them), so that scan shift opens every gate. The grade's
+kept-register setting stays: it keeps the multiplexers of 194 bits, and
+without it synthesis drops 787 registers and gates fewer bits.
+
+The census of a trial synthesis (run ``q01``) gated 8,516 of 17,396
+registers with 422 gates and put the reachable gain at 5.78 mW on the
+workload. The gate's delay at SS exceeds a BUFx12 leaf's at the same load
+by 7.6 to 8.6 ps, less than the 24 ps between revision 1000b's mean
+insertion (376 ps at sign-off) and the 400 ps bar, so each gate stands at a
+leaf and drives its registers directly. An RTL patch was to add enables to
+the idle units' registers that load every cycle (about 0.6 mW by the
+census), and a least group width of 2 was the third attempt. Both were to
+follow only if the gates from synthesis missed the target, and neither was
+needed.
+
+After global placement the scan stitch stage splits each gate whose
+registers span more than 30 um (half-perimeter) into copies, each placed
+among the registers of one region. The tree stage builds the tree as
+released, balancing through the gates. It puts each gate behind a leaf
+buffer and balances gated and free registers together, which costs about
+16 ps of insertion against revision 1000b at the tree stage; the split
+takes 6 ps of that back (run ``q02``). The gates' enable checks are timed at
+SS with the sign-off's derates like any setup path.
+
+The netlist is proved against the RTL with a proof setting of revision
+1000c's own (``EQUIV_CLOCK_GATES=enables``), which lets a library gate stand
+for the enable of its registers and lets registers take copies of a gate;
+the released revisions' proofs do not set it.
+
+.. list-table:: Targets at sign-off, revision 1000c against 1000 and 1000b (runs ``q03``, ``q04``)
+   :header-rows: 1
+
+   * - Target
+     - Revision 1000
+     - Revision 1000b
+     - Revision 1000c
+     - Met
+   * - Logic power at most 36.84 mW (90% of 1000's)
+     - 40.93 mW
+     - 40.12 mW
+     - 31.42 mW
+     - yes
+   * - Setup slack at least +10 ps at SS, with the gates' enable checks
+     - +42.2 ps
+     - +44.3 ps
+     - +39.0 ps
+     - yes
+   * - Hold slack at least +2 ps at FF in both modes; hold buffers at most 3,393
+     - +14.3 ps, 6,786
+     - +16.5 ps, 2,289
+     - +15.0 ps, 3,230
+     - yes
+   * - Static drop at most 1.2% on each rail
+     - 1.76% / 1.59%
+     - 1.01% / 1.05%
+     - 1.01% / 1.05%
+     - yes
+   * - No overflow at global route, no new DRC class
+     - none, 16 unjudged rules
+     - none, 15 of those rules
+     - none, 14 of those rules
+     - yes
+   * - Mean insertion at most 400 ps at SS, skew within 50 ps (sign-off; own clock check)
+     - 387.4 ps; 383.2, 24.4 ps
+     - 376.1 ps; 372.3, 29.2 ps
+     - 394.3 ps; 392.2, 45.5 ps
+     - yes
+
+From release 1.5 on, revision 1000c is the grade's hand-off: it has the
+function, outline and pins of revisions 1000 and 1000b, 8.7 mW less logic
+power than revision 1000b on the workload, and the same drop, at the cost
+of 941 more hold buffers and 18 ps more clock insertion at SS.
+
 RTL freeze
 ----------
 

@@ -20,7 +20,9 @@ signs off at 1.0 GHz; no layout changed. Release 1.4 adds revision 1000b,
 the grade's power recovery: revision 1000's netlist laid out again with a
 core grid that feeds every macro channel, scan chains stitched in clock-leaf
 order and a third of the hold buffers. From release 1.4 on, 1000b is the
-grade's hand-off.
+grade's hand-off. Release 1.5 is to add revision 1000c, the grade's clock
+gating: the twice-patched copy synthesized again with register clock gates
+and laid out in the same outline, macro columns and pins.
 
 ![routed layout by unit](doc/layout_design.png)
 
@@ -47,6 +49,26 @@ hold, 121.1 mW, 1.05% drop), with the patch check, the read_clear counts,
 the own checks, the four equivalence proofs and the cycle comparison
 (34,925 cycles in 12 runs) passing. `--release` passes on revision 1000b
 (run `n05`), and `signoff/pending` is empty.
+
+**Release 1.5 in preparation.** Revision 1000c (`make grade-c`,
+`signoff/dab_engine_1000c.toml`) signs off in the project's checkout with
+SIGNOFF PASS and `--release` (run `q03`): +39.0 ps setup, +15.0 ps hold in
+both modes, 3,230 hold buffers, 1.05% drop, and 31.42 mW of logic power
+against a target of 36.84 mW (1000b: 40.12 mW). Synthesis gates 8,516 of
+the 17,396 registers with 422 leaf-strength gates, none on a synchronizer
+or in the APB domain, every gate opened by `scan_en`; after global
+placement the gates are split into 644 by register region, and the tree is
+built through them as released (392.2 ps insertion, 45.5 ps skew). The
+census that chose the settings, the tree builds judged before routing, the
+steps' gains apart and together and an idle engine's power (an estimate:
+6.6 mW of logic against 1000b's 10.0 mW) are runs `q01`, `q02`, `q04` and
+`q05`. The proof with the gates as enables passes; its bad netlist, a
+copy of a gate moved to another group's enable, is not passed but ends
+undecided rather than with the difference found, and stays a listed miss
+(`make grade-c-equiv-bad`, run `q03`). Release 1.5 itself, `make signoff`
+on all eight revisions from a clean clone with its hand-off folders built
+there, is not yet recorded, and until it is, 1000b stays the grade's
+hand-off.
 
 Release 1.4 adds revision 1000b, the power recovery of the 1 GHz grade,
 and names it the grade's hand-off from this release on: it has revision
@@ -194,27 +216,27 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18`, release 1.3.1's run `s19` and release 1.4's run `s20` repeat; those of revision 1000 from runs `k01` to `k08`, and those of revision 1000b from runs `n01` to `n05`.
+Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18`, release 1.3.1's run `s19` and release 1.4's run `s20` repeat; those of revision 1000 from runs `k01` to `k08`, and those of revision 1000b from runs `n01` to `n05`, and those of revision 1000c from runs `q01` to `q05`.
 
-| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) | 1000b revision (the grade's power recovery, release 1.4) |
-|---|---|---|---|---|---|---|---|---|
-| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) | +44.3 ps setup, +16.5 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, runs `n05`, `s20`) |
-| Hold buffers and logic power (1000b's own targets) | hold buffers at most 3,393 with +2 ps hold at FF; logic power at most 38.88 mW | -- | -- | -- | -- | -- | 6,786 hold buffers; 40.93 mW | 2,289 hold buffers, +16.5 ps; 40.12 mW (missed, run `n04`) |
-| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) |
-| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) | 83,272 (81,832 and 1,440 spare cells; revision 1000's synthesized netlist) |
-| Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind | 96 clusters, 18.11 um to a cluster, 19.52 um to the nearest spare of each kind |
-| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins |
-| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns |
-| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns | 34,925 at 1.0 ns |
-| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% | 3.7% |
-| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% on VDD, 1.59% on VSS, at the top rails of two macro channels fed by one M5 strap of the net (run `k08`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (core grid with two strap pairs in every macro channel, runs `n02`, `n05`) |
-| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 121.9 mW | 121.1 mW; logic 40.12 mW against 1000's 40.93 mW, target 38.88 mW missed after three attempts (run `n04`) |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | 99.8% lines, 99.8% branches at 1.0 ns (run `k07`) | 99.8% lines, 99.8% branches at 1.0 ns (run `n05`) |
-| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `k07`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `n05`) |
-| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps | its own tree, leaves at a fixed 50 ps slew aim: core 372.3 ps, skew 29.2 ps, ports within 9.6 ps; APB 152.6 ps |
-| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage in leaf order (668 links across leaves, from 6,078), 192 unused spare flops on no chain |
-| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) |
-| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-b-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
+| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) | 1000b revision (the grade's power recovery, release 1.4) | 1000c revision (the grade's clock gating, release 1.5, signed off in the checkout) |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) | +44.3 ps setup, +16.5 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, runs `n05`, `s20`) | +39.0 ps setup, +15.0 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, run `q03`) |
+| Hold buffers and logic power (the grade's new bases' own targets) | hold buffers at most 3,393 with +2 ps hold at FF; logic power at most 38.88 mW for 1000b, 36.84 mW for 1000c | -- | -- | -- | -- | -- | 6,786 hold buffers; 40.93 mW | 2,289 hold buffers, +16.5 ps; 40.12 mW (missed, run `n04`) | 3,230 hold buffers, +15.0 ps; 31.42 mW against 36.84 mW (runs `q03`, `q04`) |
+| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) |
+| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) | 83,272 (81,832 and 1,440 spare cells; revision 1000's synthesized netlist) | 79,186 (77,746 and 1,440 spare cells; 64,249 synthesized from the twice-patched copy with 422 register clock gates) |
+| Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind | 96 clusters, 18.11 um to a cluster, 19.52 um to the nearest spare of each kind | 96 clusters, 18.04 um to a cluster, 19.52 um to the nearest spare of each kind |
+| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins |
+| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns |
+| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns | 34,925 at 1.0 ns | 34,925 at 1.0 ns |
+| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% | 3.7% | 3.6% |
+| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% on VDD, 1.59% on VSS, at the top rails of two macro channels fed by one M5 strap of the net (run `k08`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (core grid with two strap pairs in every macro channel, runs `n02`, `n05`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (run `q03`) |
+| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 121.9 mW | 121.1 mW; logic 40.12 mW against 1000's 40.93 mW, target 38.88 mW missed after three attempts (run `n04`) | 112.4 mW; logic 31.42 mW against 1000b's 40.12 mW, target 36.84 mW met (runs `q03`, `q04`) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | 99.8% lines, 99.8% branches at 1.0 ns (run `k07`) | 99.8% lines, 99.8% branches at 1.0 ns (run `n05`) | 99.8% lines, 99.8% branches at 1.0 ns (run `q03`) |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `k07`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `n05`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `q03`) |
+| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps | its own tree, leaves at a fixed 50 ps slew aim: core 372.3 ps, skew 29.2 ps, ports within 9.6 ps; APB 152.6 ps | its own tree through 644 register clock gates: core 392.2 ps, skew 45.5 ps, ports within 18.5 ps; APB 155.1 ps |
+| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage in leaf order (668 links across leaves, from 6,078), 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage; every register gate opened by `scan_en` (a gate tied low fails the shift), 192 unused spare flops on no chain |
+| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) |
+| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-b-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL with its gates as enables (`make grade-c-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
 
 The sign-off runs are recorded in `runs/`, with the figures of the last
 recorded runs in `runs/signoff.csv`. The sizes per unit and the reasons why
