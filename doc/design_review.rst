@@ -479,7 +479,8 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        0.62. Run ``n04`` names the setting.
      - The released global placement and scan stitch stages were run again
        with the new scripts and gave the same databases (their next stages
-       were not redone); the release run's DEFs.
+       were not redone); the attempt rebuilt with ``PLACE_DENSITY=0.75``
+       gave the copy's 39.84 mW (run ``n04``); the release run's DEFs.
    * - Q1
      - high
      - The grade's kept-register setting, which pairs registers by name for

@@ -21,12 +21,15 @@ synthesis at 1.0 ns, so that it differs from 900m in speed alone. Release
 1.4 adds revision 1000b, the grade's power recovery: revision 1000's
 netlist laid out again with a core grid that feeds every macro channel,
 scan chains stitched in leaf order and a third of the hold buffers, and the
-grade's hand-off from release 1.4 on. All seven
+grade's hand-off from release 1.4 on. Release 1.5 adds revision 1000c, the
+grade's clock gating: the twice-patched copy synthesized again with 422
+register clock gates, which layout splits into 644 by register region, in
+the same floorplan. All eight
 have the same outline, pins, pin order and macro placement, and the first
 five the same clock tree, which the sign-off configurations of the later
 revisions check (their ``[frozen]`` tables: against the 870 MHz layout,
-for 900m against the 900s layout with its base layers kept, and for 1000
-and 1000b against the 870 MHz layout for pins, pin order, outline and
+for 900m against the 900s layout with its base layers kept, and for 1000,
+1000b and 1000c against the 870 MHz layout for pins, pin order, outline and
 ports). The 870 MHz and 900 MHz revisions have the same
 netlist function, and so have 900f and 900s. Software tells the revisions
 apart by ``ID``.
@@ -91,6 +94,17 @@ apart by ``ID``.
        leaf order (its own chain report), its own clock tree (mean insertion
        372.3 ps at SS in the flow's report), and 96 spare clusters (1,440
        cells) with every register within 19.52 um of a spare of each kind
+   * - 1000c
+     - 0x0DAB0003
+     - 1,000.0 ps
+     - ``build/flow_1000c/15_spare``
+     - The twice-patched copy synthesized again with register clock gates
+       (64,249 cells, 8,516 of the 17,396 registers behind 644 gates after
+       the split), revision 1000b's core grid, chains and tree settings, its
+       own clock tree through the gates (mean insertion 392.2 ps at SS in
+       the flow's report, 394.3 ps by the sign-off command), and 96 spare
+       clusters (1,440 cells) with every register within 19.52 um of a spare
+       of each kind
 
 Hand-off views
 --------------
@@ -108,7 +122,9 @@ its views (``build/flow/views``), ``build/handoff/900`` from the ECO layout
 ``build/handoff/1000`` from the grade's spare stage
 (``build/flow_1000/15_spare``, views in ``build/flow_1000/views_1000``),
 and ``build/handoff/1000b`` from revision 1000b's spare stage
-(``build/flow_1000b/15_spare``, views in ``build/flow_1000b/views_1000b``).
+(``build/flow_1000b/15_spare``, views in ``build/flow_1000b/views_1000b``),
+and ``build/handoff/1000c`` from revision 1000c's spare stage
+(``build/flow_1000c/15_spare``, views in ``build/flow_1000c/views_1000c``).
 The folders hold the same files. The 900 MHz folder also holds the ECO in
 ``eco/``: the round script (``eco.tcl``), its repair step
 (``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). The 900f
@@ -120,7 +136,8 @@ stage's script (``meco.tcl``), the netlist change (``meco_edit.tcl``), the
 log of its rounds, the list of every connection that it changed
 (``connections.rpt``) and both patches. Both hold the spare map (see
 "Spare cells"). The 1000 and 1000b folders hold their spare maps and both patches,
-which give their function, in ``eco/``, and the 1000b folder its scan
+which give their function, in ``eco/``, and so does the 1000c folder. The
+1000b and 1000c folders hold their scan
 order (``chains.txt``, the tree stage's chain report: for each chain its
 clock and flops from scan input to scan output), which differs from the
 other revisions' order. A folder is
@@ -336,6 +353,44 @@ A cluster that has balanced its tree against the grade's 1000 views sees
 30 ps shorter, and balances against 1000b's own views, which hold the
 outputs within their 40% and 50% budgets at 1.0 ns.
 
+Revision 1000c's arcs
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1000c's tree runs through its register gates and is about 18 ps
+later than revision 1000b's at SS by the sign-off command (394.3 against
+376.1 ps), and its port registers are placed anew. ``make grade-c-arcs``
+compares its folder with 1000b's; both hold the same 652 pins and the same
+arcs (run ``q03``):
+
+.. list-table:: 1000c less 1000b, median and range
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - Clock tree paths (``max_clock_tree_path``, both clocks)
+     - +16 to +22 (+2 to +41)
+     - +13 (+2 to +25)
+     - +9 to +10 (+1 to +18)
+   * - Clock to output (``rising_edge``, all outputs)
+     - +5 to +8 (-55 to +108)
+     - +5 to +6 (-38 to +71)
+     - +5 (-28 to +49)
+   * - Setup (``setup_rising``, all inputs)
+     - +3 to +7 (-102 to +154)
+     - +2 to +4 (-62 to +98)
+     - +1 to +2 (-44 to +66)
+   * - Hold (``hold_rising``, all inputs)
+     - +1 to +3 (-102 to +57)
+     - +1 to +3 (-59 to +35)
+     - +1 to +2 (-40 to +26)
+
+A cluster that has balanced its tree against 1000b's views sees 1000c's
+clock tree paths up to 22 ps longer and its outputs a median of 5 to 8 ps
+later at SS, and balances against 1000c's own views, which hold the
+outputs within their 40% and 50% budgets at 1.0 ns.
+
 Pin orders
 ----------
 
@@ -343,8 +398,8 @@ The floorplan script places every pin; its lists are the pin orders. The
 floorplan's pin report gives each revision's pin order file,
 ``doc/pin_order_870.csv``, ``doc/pin_order_900.csv``,
 ``doc/pin_order_900f.csv``, ``doc/pin_order_900s.csv``,
-``doc/pin_order_900m.csv``, ``doc/pin_order_1000.csv`` and
-``doc/pin_order_1000b.csv``, the same order
+``doc/pin_order_900m.csv``, ``doc/pin_order_1000.csv``,
+``doc/pin_order_1000b.csv`` and ``doc/pin_order_1000c.csv``, the same order
 throughout, with each pin's
 edge, position along the edge, direction, layer and center in um.
 ``make pin-order`` writes them again and checks every pin against the
@@ -460,6 +515,7 @@ command's figure at that power, fed from the M8 straps.
      - 900m (run ``s15``)
      - 1000 (run ``k03``)
      - 1000b (run ``n05``)
+     - 1000c (run ``q03``)
    * - Power per engine (estimate)
      - 112.0 mW
      - 114.0 mW
@@ -468,12 +524,14 @@ command's figure at that power, fed from the M8 straps.
      - 114.0 mW
      - 121.9 mW
      - 121.1 mW
+     - 112.4 mW
    * - of which SRAMs (estimate)
      - 77.0 mW
      - 77.9 mW
      - 77.9 mW
      - 77.9 mW
      - 77.9 mW
+     - 81.0 mW
      - 81.0 mW
      - 81.0 mW
    * - Power of 48 engines (estimate)
@@ -484,6 +542,7 @@ command's figure at that power, fed from the M8 straps.
      - 5.47 W
      - 5.85 W
      - 5.81 W
+     - 5.40 W
    * - Static drop in the block
      - 1.28% (8.9 mV)
      - 1.32% (9.2 mV)
@@ -492,6 +551,7 @@ command's figure at that power, fed from the M8 straps.
      - 1.32% (9.2 mV)
      - 1.76% (12.3 mV)
      - 1.05% (7.4 mV)
+     - 1.05% (7.3 mV)
    * - Left to the cluster grid of the 2% limit
      - 0.72% (5.1 mV)
      - 0.68% (4.8 mV)
@@ -500,6 +560,7 @@ command's figure at that power, fed from the M8 straps.
      - 0.68% (4.8 mV)
      - 0.24% (1.7 mV)
      - 0.95% (6.6 mV)
+     - 0.95% (6.7 mV)
 
 The SRAM row is the sum of two parts. The SRAMs' typical Liberty views give
 their internal, switching and leakage power on the workload (29.0 mW at
@@ -538,8 +599,18 @@ the logic) and drops 1.05% at most (VDD 1.01%, VSS 1.05%), leaving the
 cluster grid 0.95% (6.6 mV) of the 2% limit, more than the 900 MHz bin's
 0.68%. Its core grid gives every channel between macro columns two strap
 pairs of each net, so no rail runs more than 5.25 um from a feed (runs
-``n02`` and ``n05``). A cluster that takes the grade should take it as
-1000b.
+``n02`` and ``n05``).
+
+Revision 1000c draws 8.7 mW less than 1000b on the workload (112.4 mW,
+31.4 mW of it in the logic) with the same drop (VDD 1.01%, VSS 1.05%),
+because its register gates hold the clocks of registers that keep their
+value: the registers' clock pins draw 13.2 mW against 21.3 mW (runs
+``q03``, ``q04``). An idle engine, with the core clock running and no
+query, draws an estimated 6.6 mW of logic power against 1000b's 10.0 mW,
+from the layout tool's power analysis with an idle gate-level run at TT
+(run ``q05``); both SRAM sets leak 1.5 mW besides, with their clocks held
+by the lane gates. From release 1.5 on, a cluster that takes the grade
+should take it as 1000c.
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no

@@ -177,9 +177,10 @@ Three attempts were made, each on the full set of levers.
      - 39.84
 
 The target density has since become the placement stage's setting
-``PLACE_DENSITY`` (0.62 when unset), so attempt 3 can be rebuilt from
-committed files as ``PLACE_DENSITY=0.75`` on revision 1000b's settings. It
-has not been rebuilt with the setting yet, and its figure is the copy's.
+``PLACE_DENSITY`` (0.62 when unset). Attempt 3 was rebuilt from committed
+files with it (``make GRADE=1000b FLOW=build/dens_075 PLACE_DENSITY=0.75
+final``, then ``--only power`` on its ``12_final``), and gave 120.83 mW, of
+which 39.84 mW in the logic, the figure of the copy above.
 
 Recovery by sizing was tried as well, on revision 1000b's tree stage and
 on revision 1000: the repair's power recovery at global route
