@@ -556,9 +556,10 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - A proof setting of 1000c's own (``EQUIV_CLOCK_GATES=enables``) lets a
        library gate stand for an enable and lets registers take copies of
        gates; the released proofs do not set it.
-     - ``make grade-c-equiv`` (EQUIVALENT, the pass line names
-       ``clock_gates: as_enables``) and ``make grade-c-equiv-bad`` (run
-       ``q03``, which gives what the bad netlist showed).
+     - ``make grade-c-equiv`` (proved, and the pass line names the gates as
+       enables) and ``make grade-c-equiv-bad`` (run ``q03``: the bad
+       netlist is not passed, but the proof ends without an answer, so the
+       bad input stays a listed miss).
    * - Q9
      - medium
      - An RTL patch would be new RTL that needs coverage and mutants in CI,

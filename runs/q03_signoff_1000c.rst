@@ -124,16 +124,17 @@ proof setting:
    as_enables (a library clock gate may stand for the enable of its flip-flops); boxes, compared at
    their pins alone: 12
 
-The pass line names ``clock_gates: as_enables`` but not ``cloned_gates:
-allow``. The same job without ``cloned_gates`` also ends EQUIVALENT on this
-netlist. With registers free, as in every proof of the project, the copies
-of gates need no allowance, so the pass line does not name it.
+The pass line names the setting that lets a library gate stand for an
+enable, but not the one that allows copies of gates. The same job without
+the second also proves this netlist. With registers free, as in every
+proof of the project, the copies of gates need no allowance, so the pass
+line does not name it (``tools/README.rst`` gives the keys).
 
 ``make grade-c-equiv-bad`` moves the enable of the largest split copy
 (``clockgate$_103_split1``, 12 registers of ``u_window_ctl``) to the enable
 of a gate of ``u_drain``. The proof does not pass it, but it does not find
-the difference either. It ends INCONCLUSIVE (exit 2) with "no relation
-between the registers was found", in the 600 s budget and again in a run
+the difference either: it ends with no answer (exit 2), having found no
+relation between the registers, in the 600 s budget and again in a run
 with 2,400 s. A first bad netlist, whose copy took an enable of the same
 unit, ended the same way. The target therefore fails, since it passes only
 on a difference found, and it stays in as a listed miss.
