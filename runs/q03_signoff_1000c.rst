@@ -79,7 +79,11 @@ The layout's class report (``flow/class_report.tcl`` on ``15_spare``) counts
 644 gates, 422 from synthesis and 222 copies, and 8,516 registers behind
 them, the census's count unit by unit (run ``q01``). The gates' enable
 checks are timed as their own class, and the clock gating check at SS
-has +120.7 ps of setup and +54.4 ps of hold at FF.
+has +120.7 ps of setup and +54.4 ps of hold at FF. The sign-off times the
+same checks with its derates: its SS timing of the functional mode holds
+1,288 setup and hold ends at gate enables, the worst at +123.7 ps
+(``clockgate$_1/ENA`` from ``s_drn_ready``), so no enable takes slack that
+the datapath needs.
 
 .. code-block:: text
 
