@@ -273,10 +273,11 @@ physical cells, SPEF, a stand-alone SDC per mode and corner, the pin order, the 
 of every revision after the first, the map of the free spare cells for the
 900s, 900m, 1000, 1000b and 1000c revisions, and a manifest with checksums and the
 commit): `870`, `900`, `900f`, `900s`, `900m`, `1000`, `1000b` and
-`1000c`. The grade's hand-off is `1000b` from release 1.4 on, and is to
-become `1000c` once release 1.5 is recorded: the same function, netlist,
-outline and pins as `1000`, with 0.7% more of the 2% drop budget left to
-the cluster. A release's folders are built in the release clone at the
+`1000c`. The grade's hand-off is `1000b` from release 1.4 on: the same
+function, netlist, outline and pins as `1000`, with 0.7% more of the 2%
+drop budget left to the cluster. It is to become `1000c` once release 1.5
+is recorded: the same function, outline and pins, with register clock
+gates and 8.7 mW less logic power on the workload. A release's folders are built in the release clone at the
 release commit, so that each manifest names that commit and a clean tree.
 `make handoff-check RELEASE_COMMIT=<commit>` then also fails on a manifest
 that names another commit, a dirty tree, or no commit that it can read.
