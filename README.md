@@ -285,9 +285,10 @@ that names another commit, a dirty tree, or no commit that it can read.
 folders, the `ID` of each revision, the pin orders (`doc/pin_order_870.csv`,
 `doc/pin_order_900.csv`, `doc/pin_order_900f.csv`, `doc/pin_order_900s.csv`,
 `doc/pin_order_900m.csv`, `doc/pin_order_1000.csv`,
-`doc/pin_order_1000b.csv`), the spare map and its use, power and drop, the
-grade's interface arcs against the 900m views and 1000b's against 1000's,
-and what the cluster provides.
+`doc/pin_order_1000b.csv`, `doc/pin_order_1000c.csv`), the spare map and
+its use, power and drop, the grade's interface arcs against the 900m views,
+1000b's against 1000's and 1000c's against 1000b's, and what the cluster
+provides.
 
 ## Building
 
