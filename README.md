@@ -325,6 +325,14 @@ make grade-b-arcs                 # 1000b's hand-off arcs against revision 1000'
 make grade-b-levers               # each lever of 1000b on its own, in build/lever_NAME, through global route
 make grade-breakdown              # revision 1000's power and hold buffers by group, from its whole sign-off run
 make grade-grid-whatif            # the grade's drop on its own, the channel and a 5.4 um grid, solved on its layout in memory
+make grade-c      # revision 1000c, the grade's clock gating: synthesis with register gates, every stage in build/flow_1000c
+make grade-c-census               # the census of register gating: trial syntheses, clock edges on the workload, reachable gain
+make grade-c-checks               # the own checks on 1000c (grade-c-checks-bad: each on its bad input, a gate's test enable tied low too)
+make grade-c-equiv                # 1000c's netlist proved equal to the twice-patched RTL with its gates as enables
+make grade-c-equiv-bad            # a split gate's enable moved to another unit's gate; a listed miss (no answer, not a difference)
+make grade-c-drop-map             # 1000c's static drop map from its whole sign-off run
+make grade-c-arcs                 # 1000c's hand-off arcs against revision 1000b's
+make idle-power   # an estimate of an idle engine's power on 1000b and 1000c, from an idle gate-level run
 make read-clear-periods           # the read_clear run of both patched copies at 1.0, 1.1111 and 1.1494 ns, before and after release 1.3.1
 make patch-check  # both patched copies against release 1.3's: RTL byte for byte, bench only in the read_clear run (patch-check-bad)
 make lock         # the project's locked files against the specification's lock
