@@ -139,8 +139,9 @@ line does not name it (``tools/README.rst`` gives the keys).
 of a gate of ``u_drain``. The proof does not pass it, but it does not find
 the difference either: it ends with no answer (exit 2), having found no
 relation between the registers, in the 600 s budget and again in a run
-with 2,400 s. A first bad netlist, whose copy took an enable of the same
-unit, ended the same way. The target therefore fails, since it passes only
+with 2,400 s. Two more bad netlists, a copy in ``u_window_ctl`` given an
+enable of its own unit and a copy in ``u_lane_2`` given an enable of the
+scalar unit, ended the same way. The target therefore fails, since it passes only
 on a difference found, and it stays in as a listed miss.
 
 ``make grade-c-checks`` passes on ``15_spare``: the scan shift through all
