@@ -120,6 +120,16 @@ nothing. The spare stage laid 96 clusters of 15 cells, with every register
 within 19.52 um of the nearest spare of each kind (limit 20 um). The build
 from synthesis to spares took 15 minutes at 8 threads.
 
+Rebuilt in a clean clone
+------------------------
+
+In a fresh clone of commit ``43f8d66`` with an empty build folder,
+``make signoff`` rebuilt every stage of the eight revisions. All 54 stage
+DEFs of the clone, 1000c's included, equal the checkout's byte for byte, so
+the released revisions rebuild the same DEFs with the new settings and
+scripts. That run had not finished its sign-off runs when this record was
+written, and is not a release record.
+
 Not checked
 -----------
 
