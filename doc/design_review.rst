@@ -558,8 +558,10 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        gates; the released proofs do not set it.
      - ``make grade-c-equiv`` (proved, and the pass line names the gates as
        enables) and ``make grade-c-equiv-bad`` (run ``q03``: the bad
-       netlist is not passed, but the proof ends without an answer, so the
-       bad input stays a listed miss).
+       netlist is not passed, but the proof ends without an answer, also
+       with the resets named, so the bad input stays a listed miss); the
+       same bad netlist fails the workload at gate level
+       (``make grade-c-swap-cycles-bad``, run ``q03``).
    * - Q9
      - medium
      - An RTL patch would be new RTL that needs coverage and mutants in CI,

@@ -142,7 +142,29 @@ relation between the registers, in the 600 s budget and again in a run
 with 2,400 s. Two more bad netlists, a copy in ``u_window_ctl`` given an
 enable of its own unit and a copy in ``u_lane_2`` given an enable of the
 scalar unit, ended the same way. The target therefore fails, since it passes only
-on a difference found, and it stays in as a listed miss.
+on a difference found, and it stays in as a listed miss. A later try of the
+first bad netlist with both resets named and held for four ticks (a copy of
+its job, 1,200 s) ended with no answer too.
+
+The fault is not left unseen: ``make grade-c-swap-cycles-bad`` runs the
+workload at gate level, as the cycle comparison does, on the same bad
+netlist, and passes only if the run fails. The twelve registers of
+``u_window_ctl`` behind the moved copy load only when ``u_drain``'s group
+does, so they are still unknown when the first window's samples leave, and
+the bench stops (10 s, in ``own-checks-bad``):
+
+.. code-block:: text
+
+   swap_gate_enable: \clockgate$_103_split1 (12 registers in u_window_ctl) moved from net12254 to the enable of \clockgate$_1 (u_drain)
+   1696.5 ns ERROR workload: sample gradient beat 4 (tag 0000 index 4): expected 00004000044b61ddbc4f9781dc4c1b41a got 000X40000xxxxxxxxxxxxxxxxxxxxxxxx
+   1000c_swapped: 17392 of 17396 flops unknown at the start, 13170 after the clear sweep, 32 at the end
+   FAIL: 1000c_swapped: no BENCH PASS (BENCH FAIL)
+   FAIL: 1000c_swapped: simulation exit 1
+   FAIL: 1000c_swapped: 32 flops unknown at the end
+
+This is a simulation of one workload, not a proof: it shows this fault,
+and says nothing of a swap between two groups whose enables are on in the
+same cycles.
 
 ``make grade-c-checks`` passes on ``15_spare``: the scan shift through all
 16 chains, the reset run, the SLVT share (3.6%), the floorplan check and

@@ -285,6 +285,6 @@ own-checks-bad:
 	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad cycles-spare-bad feco-bench-bad feco-equiv-bad \
 	    spare-bad meco-bench-bad meco-equiv-bad grade-checks-bad grade-spare-bad grade-equiv-bad patch-check-bad \
 	    read-clear-periods read-clear-counts-bad grade-b-checks-bad grade-b-equiv-bad grade-grid-straps-bad \
-	    grade-c-checks-bad
+	    grade-c-checks-bad grade-c-swap-cycles-bad
 
 .DEFAULT_GOAL := $(checks_goal)

@@ -6,7 +6,7 @@ GRADE_C_STAGE := 15_spare
 grade_c_make = $(MAKE) --no-print-directory GRADE=1000c FLOW=$(GRADE_C_FLOW)
 
 .PHONY: grade-c grade-c-synth grade-c-place grade-c-cts grade-c-route grade-c-eco grade-c-checks grade-c-checks-bad \
-	grade-c-equiv grade-c-equiv-bad grade-c-synth-equiv grade-c-picture grade-c-drop-map grade-c-census
+	grade-c-equiv grade-c-equiv-bad grade-c-swap-cycles-bad grade-c-synth-equiv grade-c-picture grade-c-drop-map grade-c-census
 
 # the 870 MHz floorplan first: its macro columns are this revision's
 grade-c-synth: $(MECO_SRC)/applied
@@ -72,6 +72,18 @@ grade-c-equiv-bad: grade-c
 	@mkdir -p $(EQUIV)
 	python3 scripts/swap_gate_enable.py $(GRADE_C_FLOW)/$(GRADE_C_STAGE)/$(DESIGN).v $(EQUIV)/grade_c_swapped.v
 	$(GRADE_C_EQUIV) $(call equivalence_differs,$(EQUIV)/grade_c_swapped,$(EQUIV)/grade_c_swapped.v,$(GRADE_C_FLOW)/1_synth/hints,$(CHANNELS_PER_CYCLE),$(MECO_RTL))
+
+# The proof ends undecided on the swapped copy (run q03), so the workload at gate level is run on
+# it as well: the copy's registers load under another group's enable, and the run must fail on it
+grade-c-swap-cycles-bad: grade-c $(CYCLE_INPUTS) scripts/swap_gate_enable.py
+	@mkdir -p $(CYCLES)
+	python3 scripts/swap_gate_enable.py $(GRADE_C_FLOW)/$(GRADE_C_STAGE)/$(DESIGN).v $(CYCLES)/1000c_swapped.v
+	@$(call cycles_run,rtl_1000,$(call workload_rtl_900m,rtl_1000,$(PERIOD_grade)))
+	@$(call cycles_run,1000c_swapped,$(call workload_netlist_900m,1000c_swapped,$(CYCLES)/1000c_swapped.v,$(PERIOD_grade)))
+	! python3 scripts/check_cycles.py --rtl rtl_1000=$(CYCLES)/rtl_1000.log \
+	    --netlist 1000c_swapped=$(CYCLES)/1000c_swapped.log > $(CYCLES)/1000c_swapped.check
+	cat $(CYCLES)/1000c_swapped.check
+	grep -q '^FAIL: 1000c_swapped: no BENCH PASS (BENCH FAIL)$$' $(CYCLES)/1000c_swapped.check
 
 grade-c-picture: grade-c
 	$(PYTHON_EXE) scripts/design_picture.py $(GRADE_C_FLOW)/$(GRADE_C_STAGE)/$(DESIGN).def doc/layout_1000c.png $(LEFS)

@@ -330,6 +330,7 @@ make grade-c-census               # the census of register gating: trial synthes
 make grade-c-checks               # the own checks on 1000c (grade-c-checks-bad: each on its bad input, a gate's test enable tied low too)
 make grade-c-equiv                # 1000c's netlist proved equal to the twice-patched RTL with its gates as enables
 make grade-c-equiv-bad            # a split gate's enable moved to another unit's gate; a listed miss (no answer, not a difference)
+make grade-c-swap-cycles-bad      # the same bad netlist fails the workload at gate level (in own-checks-bad)
 make grade-c-drop-map             # 1000c's static drop map from its whole sign-off run
 make grade-c-arcs                 # 1000c's hand-off arcs against revision 1000b's
 make idle-power   # an estimate of an idle engine's power on 1000b and 1000c, from an idle gate-level run
