@@ -132,7 +132,11 @@ The pass line names the setting that lets a library gate stand for an
 enable, but not the one that allows copies of gates. The same job without
 the second also proves this netlist. With registers free, as in every
 proof of the project, the copies of gates need no allowance, so the pass
-line does not name it (``tools/README.rst`` gives the keys).
+line does not name it (``tools/README.rst`` gives the keys). The key acts
+only where registers are paired one to one, and a later paired job on this
+netlist ended without an answer, finding no partner for 33,034 registers
+under the names that synthesis gives; so no pass line of this netlist can
+name both keys, as the work order asked.
 
 ``make grade-c-equiv-bad`` moves the enable of the largest split copy
 (``clockgate$_103_split1``, 12 registers of ``u_window_ctl``) to the enable
