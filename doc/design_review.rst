@@ -468,7 +468,8 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - ``make handoff-commit-bad`` in ``make handoff-check-bad`` (a clean
        copy passes, a dirty one, one of the parent commit and two without a
        readable commit fail); the release run's hand-off check with the
-       release commit.
+       release commit (run ``s21``: eight folders, each naming
+       ``44a96295869f`` and a clean tree).
    * - N2
      - low
      - Release 1.4's third power attempt (placement density 0.75) was built
@@ -480,7 +481,8 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
      - The released global placement and scan stitch stages were run again
        with the new scripts and gave the same databases (their next stages
        were not redone); the attempt rebuilt with ``PLACE_DENSITY=0.75``
-       gave the copy's 39.84 mW (run ``n04``); the release run's DEFs.
+       gave the copy's 39.84 mW (run ``n04``); the release run's DEFs
+       (run ``s21``: all 60 equal the checkout's).
    * - Q1
      - high
      - The grade's kept-register setting, which pairs registers by name for

@@ -390,3 +390,9 @@ run's stimulus at three core periods).
      - --
      - +39.0
      - +15.0
+   * - ``s21``
+     - ``make signoff``, eight revisions, clean checkout of ``44a9629`` (release 1.5)
+     - PASS, PASS, PASS, PASS, PASS, PASS, PASS, PASS
+     - --
+     - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2, +44.3, +39.0
+     - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3, +16.5, +15.0

@@ -20,9 +20,10 @@ signs off at 1.0 GHz; no layout changed. Release 1.4 adds revision 1000b,
 the grade's power recovery: revision 1000's netlist laid out again with a
 core grid that feeds every macro channel, scan chains stitched in clock-leaf
 order and a third of the hold buffers. From release 1.4 on, 1000b is the
-grade's hand-off. Release 1.5 is to add revision 1000c, the grade's clock
+grade's hand-off. Release 1.5 adds revision 1000c, the grade's clock
 gating: the twice-patched copy synthesized again with register clock gates
-and laid out in the same outline, macro columns and pins.
+and laid out in the same outline, macro columns and pins. From release 1.5
+on, 1000c is the grade's hand-off.
 
 ![routed layout by unit](doc/layout_design.png)
 
@@ -40,7 +41,65 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.4, commit `ee396a2`.** `make signoff` in a fresh
+**Status: release 1.5, commit `44a9629`.** `make signoff` in a fresh
+clone of that commit with an empty build folder rebuilt every layout of the
+eight revisions and exited 0 in 220 minutes (13,205 s, run `s21`):
+**SIGNOFF PASS on all eight revisions**, 870, 900, 900f, 900s, 900m, 1000
+and 1000b with release 1.4's figures, and revision 1000c at 1.0 GHz
+(+39.0 ps setup, +15.0 ps hold, 112.4 mW, 1.05% drop), with the patch
+check, the read_clear counts, the own checks, the five equivalence proofs
+and the cycle comparison (34,925 cycles in 13 runs) passing. `--release`
+passes on revision 1000c (run `q03`), and `signoff/pending` is empty.
+In the same clone, the eight hand-off folders were built at the release
+commit, each manifest naming it and a clean tree, and `make handoff-check
+RELEASE_COMMIT=<the release commit>` read all eight back; `make handoff-check-bad`
+passes there, and `make own-checks-bad` in the checkout.
+
+Release 1.5 adds revision 1000c, the clock gating of the 1 GHz grade, and
+names it the grade's hand-off from this release on: it has the function,
+outline, macro columns and pins of revisions 1000 and 1000b, and on the
+workload draws 31.42 mW of logic power against 1000b's 40.12 mW (target
+36.84 mW), with the same drop, because its register gates stop the clocks
+of registers that hold their value. It costs 941 more hold buffers than
+1000b (3,230, target at most 3,393) and 18 ps more clock insertion at SS.
+Revision 1000c (`make grade-c`, `signoff/dab_engine_1000c.toml`) gives
++39.0 ps setup, +15.0 ps hold in both modes and 1.05% drop (run `q03`).
+Synthesis gates 8,516 of the 17,396 registers with 422 leaf-strength
+gates, none on a synchronizer or in the APB domain, every gate opened by
+`scan_en`; after global placement the gates are split into 644 by
+register region, and the tree is built through them as released
+(392.2 ps insertion, 45.5 ps skew). The census that chose the settings,
+the tree builds judged before routing, the steps' gains apart and together
+and an idle engine's power (an estimate: 6.6 mW of logic against 1000b's
+10.0 mW) are runs `q01`, `q02`, `q04` and `q05`.
+
+Closed at this release: revision 1000c's sign-off and `--release`, its
+logic power, setup, hold, hold buffer, drop, routing, SLVT and clock tree
+targets, its own checks with their bad inputs (a gate's test enable tied
+low fails the scan shift), its proof with the gates as enables, the class
+report's gates and gated registers against the census, its drop map,
+picture and hand-off folder with all eight read back at the release
+commit, the arcs against 1000b in the integration notes, and the design
+review's N1, N2 and Q1 to Q9. Open: the proof's bad netlist, a copy of a
+gate moved to another group's enable, is not passed but ends undecided,
+also with the resets named, rather than with the difference found, and
+stays a listed miss (`make grade-c-equiv-bad`); the same netlist fails the
+workload at gate level (`make grade-c-swap-cycles-bad`, run `q03`). The
+proof's pass line names the gates as enables but not the copies of gates,
+since that allowance acts only on registers paired one to one, which this
+netlist cannot be (run `q03`). Also open, unchanged: what the sign-off
+runs estimate or leave out (`runs/s08_signoff_900.rst`), the 900s layout's
+reach to the nearest spare of one kind, which exceeds 20 um for six kinds
+(up to 21.90 um for OAI22, `runs/f02_spare_cells.rst`), revision 1000's
+drop of 1.76%, which 1000b and 1000c replace, and the mutant survivors, 8,
+10, 20, 100 and 108 on release 1.0's sources and 8, 10, 100 and 108 on
+both patched copies and at 1.0 ns, 1000c's run included
+(`runs/m01_mutants_bench.rst`, `runs/s12_signoff_900f.rst`).
+
+Release 1.4 is commit `ee396a2` (run `s20`). Its record, as it stood at
+that release:
+
+`make signoff` in a fresh
 clone of that commit with an empty build folder rebuilt every layout of the
 seven revisions and exited 0 in 177 minutes (10,631 s, run `s20`): **SIGNOFF PASS on
 all seven revisions**, 870, 900, 900f, 900s, 900m and 1000 with release
@@ -49,26 +108,6 @@ hold, 121.1 mW, 1.05% drop), with the patch check, the read_clear counts,
 the own checks, the four equivalence proofs and the cycle comparison
 (34,925 cycles in 12 runs) passing. `--release` passes on revision 1000b
 (run `n05`), and `signoff/pending` is empty.
-
-**Release 1.5 in preparation.** Revision 1000c (`make grade-c`,
-`signoff/dab_engine_1000c.toml`) signs off in the project's checkout with
-SIGNOFF PASS and `--release` (run `q03`): +39.0 ps setup, +15.0 ps hold in
-both modes, 3,230 hold buffers, 1.05% drop, and 31.42 mW of logic power
-against a target of 36.84 mW (1000b: 40.12 mW). Synthesis gates 8,516 of
-the 17,396 registers with 422 leaf-strength gates, none on a synchronizer
-or in the APB domain, every gate opened by `scan_en`; after global
-placement the gates are split into 644 by register region, and the tree is
-built through them as released (392.2 ps insertion, 45.5 ps skew). The
-census that chose the settings, the tree builds judged before routing, the
-steps' gains apart and together and an idle engine's power (an estimate:
-6.6 mW of logic against 1000b's 10.0 mW) are runs `q01`, `q02`, `q04` and
-`q05`. The proof with the gates as enables passes; its bad netlist, a
-copy of a gate moved to another group's enable, is not passed but ends
-undecided rather than with the difference found, and stays a listed miss
-(`make grade-c-equiv-bad`, run `q03`). Release 1.5 itself, `make signoff`
-on all eight revisions from a clean clone with its hand-off folders built
-there, is not yet recorded, and until it is, 1000b stays the grade's
-hand-off.
 
 Release 1.4 adds revision 1000b, the power recovery of the 1 GHz grade,
 and names it the grade's hand-off from this release on: it has revision
@@ -216,9 +255,9 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18`, release 1.3.1's run `s19` and release 1.4's run `s20` repeat; those of revision 1000 from runs `k01` to `k08`, and those of revision 1000b from runs `n01` to `n05`, and those of revision 1000c from runs `q01` to `q05`.
+Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18`, release 1.3.1's run `s19`, release 1.4's run `s20` and release 1.5's run `s21` repeat; those of revision 1000 from runs `k01` to `k08`, those of revision 1000b from runs `n01` to `n05`, and those of revision 1000c from runs `q01` to `q05`, which run `s21` repeats.
 
-| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) | 1000b revision (the grade's power recovery, release 1.4) | 1000c revision (the grade's clock gating, release 1.5, signed off in the checkout) |
+| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) | 1000b revision (the grade's power recovery, release 1.4) | 1000c revision (the grade's clock gating, release 1.5) |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) | +44.3 ps setup, +16.5 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, runs `n05`, `s20`) | +39.0 ps setup, +15.0 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, run `q03`) |
 | Hold buffers and logic power (the grade's new bases' own targets) | hold buffers at most 3,393 with +2 ps hold at FF; logic power at most 38.88 mW for 1000b, 36.84 mW for 1000c | -- | -- | -- | -- | -- | 6,786 hold buffers; 40.93 mW | 2,289 hold buffers, +16.5 ps; 40.12 mW (missed, run `n04`) | 3,230 hold buffers, +15.0 ps; 31.42 mW against 36.84 mW (runs `q03`, `q04`) |
@@ -273,11 +312,12 @@ physical cells, SPEF, a stand-alone SDC per mode and corner, the pin order, the 
 of every revision after the first, the map of the free spare cells for the
 900s, 900m, 1000, 1000b and 1000c revisions, and a manifest with checksums and the
 commit): `870`, `900`, `900f`, `900s`, `900m`, `1000`, `1000b` and
-`1000c`. The grade's hand-off is `1000b` from release 1.4 on: the same
-function, netlist, outline and pins as `1000`, with 0.7% more of the 2%
-drop budget left to the cluster. It is to become `1000c` once release 1.5
-is recorded: the same function, outline and pins, with register clock
-gates and 8.7 mW less logic power on the workload. A release's folders are built in the release clone at the
+`1000c`. The grade's hand-off is `1000c` from release 1.5 on: the same
+function, outline and pins as `1000` and `1000b`, with register clock gates
+and 8.7 mW less logic power than `1000b` on the workload, at the same drop.
+From release 1.4 to 1.5 it was `1000b`: the same function, netlist, outline
+and pins as `1000`, with 0.7% more of the 2% drop budget left to the
+cluster. A release's folders are built in the release clone at the
 release commit, so that each manifest names that commit and a clean tree.
 `make handoff-check RELEASE_COMMIT=<commit>` then also fails on a manifest
 that names another commit, a dirty tree, or no commit that it can read.
