@@ -51,8 +51,8 @@ check, the read_clear counts, the own checks, the five equivalence proofs
 and the cycle comparison (34,925 cycles in 13 runs) passing. `--release`
 passes on revision 1000c (run `q03`), and `signoff/pending` is empty.
 In the same clone, the eight hand-off folders were built at the release
-commit, each manifest naming it and a clean tree, and `make handoff-check
-RELEASE_COMMIT=<the release commit>` read all eight back; `make handoff-check-bad`
+commit, each manifest naming it and a clean tree, and `make handoff-check`
+given that commit read all eight back; `make handoff-check-bad`
 passes there, and `make own-checks-bad` in the checkout.
 
 Release 1.5 adds revision 1000c, the clock gating of the 1 GHz grade, and
