@@ -30,6 +30,13 @@ MECO_CONFIG := signoff/$(DESIGN)_900m.toml
 MECO_RTL := $(addprefix $(MECO_SRC)/,$(RTL))
 MECO_BENCH := $(MECO_SRC)/tb/dab_tb.sv
 
+# the 1000d revision: the twice-patched copy with a third patch, the register file's commit mend
+DECO := build/deco
+DECO_SRC := $(DECO)/src
+DECO_CONFIG := signoff/$(DESIGN)_1000d.toml
+DECO_RTL := $(addprefix $(DECO_SRC)/,$(RTL))
+DECO_BENCH := $(DECO_SRC)/tb/dab_tb.sv
+
 # the sources that the first stage synthesizes, and settings of a revision that its stages' input
 # digests carry: release 1.0's sources and none for the released stages, which the grade's
 # sub-make replaces (scripts/grade.mk)
@@ -45,9 +52,10 @@ include scripts/handoff.mk
 	routed-picture design-picture size-report clean-flow FORCE
 .DELETE_ON_ERROR:
 
-# the steps of continuous integration in order, each with its time: the lock first, and the benches
-# of the released RTL, of the twice-patched copy at 1.1494 ns and of the grade at 1.0 ns
-CI_STEPS := lock bench meco-bench grade-bench ci-flow equiv early floorplan-check
+# the steps of continuous integration in order, each with its time: the lock first, the benches of
+# the released RTL, of the twice-patched copy at 1.1494 ns and of the grade at 1.0 ns, and the
+# thrice-patched copy's bench at 1.0 ns with its run seen to fail without the third patch's mend
+CI_STEPS := lock bench meco-bench grade-bench grade-d-bench deco-bench-bad ci-flow equiv early floorplan-check
 # the project's locked files and pending rows against the specification's lock
 lock:
 	signoff lock
@@ -201,7 +209,7 @@ $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 # every revision, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each
 # follows its inputs' content
-signoff: final eco feco spare meco grade grade-b grade-c
+signoff: final eco feco spare meco grade grade-b grade-c grade-d
 	@failed=""; \
 	$(MAKE) --no-print-directory feco-bench || failed="$$failed bench-900f"; \
 	$(MAKE) --no-print-directory patch-check || failed="$$failed patch-check"; \
@@ -227,6 +235,10 @@ signoff: final eco feco spare meco grade grade-b grade-c
 	signoff run $(GRADE_C_CONFIG) || failed="$$failed sign-off-1000c"; \
 	$(MAKE) --no-print-directory grade-c-checks || failed="$$failed own-checks-1000c"; \
 	$(MAKE) --no-print-directory grade-c-equiv || failed="$$failed equivalence-1000c"; \
+	$(MAKE) --no-print-directory deco-bench-bad || failed="$$failed bench-1000d-bad"; \
+	signoff run $(GRADE_D_CONFIG) || failed="$$failed sign-off-1000d"; \
+	$(MAKE) --no-print-directory grade-d-checks || failed="$$failed own-checks-1000d"; \
+	$(MAKE) --no-print-directory grade-d-equiv || failed="$$failed equivalence-1000d"; \
 	$(MAKE) --no-print-directory cycles-check || failed="$$failed cycles"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
 
@@ -355,4 +367,5 @@ include scripts/grid.mk
 include scripts/restitch.mk
 include scripts/breakdown.mk
 include scripts/grade_c.mk
+include scripts/grade_d.mk
 include scripts/idle.mk

@@ -196,10 +196,15 @@ workload_rtl_900m = $(call simulation,$(CYCLES)/$(1).log,dab_tb,,$(MECO_BENCH) t
 workload_netlist_900m = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.sv && \
 	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,$(MECO_BENCH) $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
 
+# and the 1000d revision its thrice-patched rtl and bench
+workload_rtl_1000d = $(call simulation,$(CYCLES)/$(1).log,dab_tb,,$(DECO_BENCH) tests/reset_x_icg.sv $(DECO_RTL) $(SRAM_MODELS),+test=workload +period_ns=$(2))
+workload_netlist_1000d = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops.sv && \
+	$(call netlist_simulation,$(CYCLES)/$(1).log,dab_tb gate_flop_probe,$(DECO_BENCH) $(CYCLES)/$(1)_flops.sv $(2) $(SRAM_MODELS),$(CELL_MODELS),+test=workload +period_ns=$(3))
+
 cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v \
 	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(GRADE_FLOW)/15_spare/$(DESIGN).v \
-	$(GRADE_B_FLOW)/15_spare/$(DESIGN).v $(GRADE_C_FLOW)/15_spare/$(DESIGN).v $(CYCLE_INPUTS) \
-	$(FECO_RTL) $(FECO_BENCH) $(MECO_RTL) $(MECO_BENCH)
+	$(GRADE_B_FLOW)/15_spare/$(DESIGN).v $(GRADE_C_FLOW)/15_spare/$(DESIGN).v $(GRADE_D_FLOW)/15_spare/$(DESIGN).v \
+	$(CYCLE_INPUTS) $(FECO_RTL) $(FECO_BENCH) $(MECO_RTL) $(MECO_BENCH) $(DECO_RTL) $(DECO_BENCH)
 	@mkdir -p $(CYCLES)
 	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
 	@$(call cycles_run,rtl_900,$(call workload_rtl,rtl_900,$(PERIOD_13_eco)))
@@ -214,12 +219,15 @@ cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14
 	@$(call cycles_run,1000,$(call workload_netlist_900m,1000,$(GRADE_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@$(call cycles_run,1000b,$(call workload_netlist_900m,1000b,$(GRADE_B_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@$(call cycles_run,1000c,$(call workload_netlist_900m,1000c,$(GRADE_C_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
+	@$(call cycles_run,rtl_1000d,$(call workload_rtl_1000d,rtl_1000d,$(PERIOD_grade)))
+	@$(call cycles_run,1000d,$(call workload_netlist_1000d,1000d,$(GRADE_D_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
 	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --rtl rtl_900m=$(CYCLES)/rtl_900m.log \
 	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log \
 	    --netlist 14_feco=$(CYCLES)/14_feco.log --netlist 15_spare=$(CYCLES)/15_spare.log \
 	    --netlist 16_meco=$(CYCLES)/16_meco.log --rtl rtl_1000=$(CYCLES)/rtl_1000.log --netlist 1000=$(CYCLES)/1000.log \
-	    --netlist 1000b=$(CYCLES)/1000b.log --netlist 1000c=$(CYCLES)/1000c.log
+	    --netlist 1000b=$(CYCLES)/1000b.log --netlist 1000c=$(CYCLES)/1000c.log \
+	    --rtl rtl_1000d=$(CYCLES)/rtl_1000d.log --netlist 1000d=$(CYCLES)/1000d.log
 
 # The check must fail on a copy of the 900 MHz netlist whose slot timer bit 0 is stuck at 0,
 # which stretches the sample slots and fails the bench, and on an rtl log whose count is raised by one.
@@ -285,6 +293,6 @@ own-checks-bad:
 	    clock-check-bad flow-check-bad eco-rounds-bad cycles-check-bad cycles-spare-bad feco-bench-bad feco-equiv-bad \
 	    spare-bad meco-bench-bad meco-equiv-bad grade-checks-bad grade-spare-bad grade-equiv-bad patch-check-bad \
 	    read-clear-periods read-clear-counts-bad grade-b-checks-bad grade-b-equiv-bad grade-grid-straps-bad \
-	    grade-c-checks-bad grade-c-swap-cycles-bad
+	    grade-c-checks-bad grade-c-swap-cycles-bad deco-bench-bad grade-d-checks-bad grade-d-equiv-bad
 
 .DEFAULT_GOAL := $(checks_goal)

@@ -47,7 +47,7 @@ grade-eco: $(MECO_SRC)/applied $(GRADE)/design.json $(FLOW)/2_floorplan/$(DESIGN
 
 grade: $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb
 
-ifeq ($(filter 1000 1000b 1000c,$(GRADE)),)
+ifeq ($(filter 1000 1000b 1000c 1000d,$(GRADE)),)
 # the files that other targets read from the grade's layout, made by the sub-make, which leaves a
 # built file and its date alone, so that what depends on it is made again only when it changes
 $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb: FORCE | $(MECO_SRC)/applied $(GRADE)/design.json \

@@ -20,7 +20,7 @@ grade-b-eco: grade
 
 grade-b: $(GRADE_B_FLOW)/$(GRADE_B_STAGE)/$(DESIGN).odb
 
-ifeq ($(filter 1000 1000b 1000c,$(GRADE)),)
+ifeq ($(filter 1000 1000b 1000c 1000d,$(GRADE)),)
 $(GRADE_B_FLOW)/$(GRADE_B_STAGE)/$(DESIGN).odb: FORCE | $(GRADE_FLOW)/$(GRADE_STAGE)/$(DESIGN).odb
 	$(grade_b_make) spare
 $(addprefix $(GRADE_B_FLOW)/$(GRADE_B_STAGE)/$(DESIGN),.def .v .spef .gds) \

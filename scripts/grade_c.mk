@@ -26,7 +26,7 @@ grade-c-eco: $(MECO_SRC)/applied $(GRADE)/design.json $(FLOW)/2_floorplan/$(DESI
 
 grade-c: $(GRADE_C_FLOW)/$(GRADE_C_STAGE)/$(DESIGN).odb
 
-ifeq ($(filter 1000 1000b 1000c,$(GRADE)),)
+ifeq ($(filter 1000 1000b 1000c 1000d,$(GRADE)),)
 $(GRADE_C_FLOW)/$(GRADE_C_STAGE)/$(DESIGN).odb: FORCE | $(MECO_SRC)/applied $(GRADE)/design.json \
 	    $(FLOW)/2_floorplan/$(DESIGN).odb
 	$(grade_c_make) spare

@@ -105,19 +105,21 @@ endif
 
 # revision 1000c: the clock gating of the grade, in its own folder, synthesized again from the
 # twice-patched copy with register clock gates, in revision 1000's outline, macro columns and pins,
-# with revision 1000b's five levers
+# with revision 1000b's five levers. Revision 1000d: the same settings in a folder of its own, on the
+# thrice-patched copy (the register file's commit mend, eco/1000d.patch)
 GRADE_C_FLOW := build/flow_1000c
+GRADE_D_FLOW := build/flow_1000d
 
-ifeq ($(GRADE),1000c)
-SYNTH_RTL := $(MECO_RTL)
-export REVISION := 1000c
+ifneq ($(filter 1000c 1000d,$(GRADE)),)
+SYNTH_RTL := $(if $(filter 1000d,$(GRADE)),$(DECO_RTL),$(MECO_RTL))
+export REVISION := $(GRADE)
 export FLOW_DIR := $(FLOW)
 export CORE_PERIOD_PS := 1000
 export FLOORPLAN_COLUMNS := build/flow/2_floorplan/floorplan.rpt
 $(FLOW)/2_floorplan/inputs.sha256: $(FLOORPLAN_COLUMNS)
-ECO_CONFIG := signoff/$(DESIGN)_1000c.toml
-ECO_SIGNOFF := build/signoff/eco_1000c
-ECO_TABLE_OPTIONS := --period 1000 --base "revision 1000c's routed layout"
+ECO_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+ECO_SIGNOFF := build/signoff/eco_$(GRADE)
+ECO_TABLE_OPTIONS := --period 1000 --base "revision $(GRADE)'s routed layout"
 export SPARE_START := 13_eco
 export SPARE_CHAINS := 8_cts
 export SPARE_CLUSTER_REACH := 19.0
@@ -139,8 +141,9 @@ SYNTH_AFTER := python3 scripts/gate_test_enable.py
 $(FLOW)/1_synth/inputs.sha256: scripts/gate_test_enable.py
 
 # the gates replace about 9,000 enable multiplexers, so the gated netlist starts at 50.12% of the
-# frozen outline (11,139.4 um2 of cells with their scan twins), where revision 1000's started at 52.23%
-export FLOORPLAN_UTILIZATION := 0.5012
+# frozen outline (11,139.4 um2 of cells with their scan twins), where revision 1000's started at 52.23%;
+# revision 1000d's netlist starts at 50.04% (11,106.1 um2)
+export FLOORPLAN_UTILIZATION := $(if $(filter 1000d,$(GRADE)),0.5004,0.5012)
 
 # gates split after global placement, so that each copy drives the registers of one leaf region
 export GATE_SPLIT_SPAN := 30
@@ -159,8 +162,8 @@ export HOLD_MARGIN_PS := 10
 
 SETTINGS_15_spare := SPARE_START=$(SPARE_START) SPARE_CHAINS=$(SPARE_CHAINS) \
 	SPARE_CLUSTER_REACH=$(SPARE_CLUSTER_REACH) SPARE_KIND_REACH=$(SPARE_KIND_REACH)
-CHECKS := build/checks_1000c
-STAGE_CHECK_SETTINGS_15_spare := SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_SOURCES="$(MECO_RTL)" RESET_NAME=rtl_1000c
+CHECKS := build/checks_$(GRADE)
+STAGE_CHECK_SETTINGS_15_spare := SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_SOURCES="$(SYNTH_RTL)" RESET_NAME=rtl_$(GRADE)
 REVISION_SETTINGS := ; revision=$(REVISION) FLOW_DIR=$(FLOW_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) CORE_GRID=$(CORE_GRID) \
 	SCAN_RESTITCH=$(SCAN_RESTITCH) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \

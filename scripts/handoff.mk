@@ -4,12 +4,13 @@ handoff_goal := $(.DEFAULT_GOAL)
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-REVISIONS := 870 900 900f 900s 900m 1000 1000b 1000c
+REVISIONS := 870 900 900f 900s 900m 1000 1000b 1000c 1000d
 # the folder of each revision's stages: the released ones share one, the grade has its own
 $(foreach revision,870 900 900f 900s 900m,$(eval FLOW_$(revision) := $(FLOW)))
 FLOW_1000 := $(GRADE_FLOW)
 FLOW_1000b := $(GRADE_B_FLOW)
 FLOW_1000c := $(GRADE_C_FLOW)
+FLOW_1000d := $(GRADE_D_FLOW)
 STAGE_870 := 12_final
 STAGE_900 := 13_eco
 STAGE_900f := 14_feco
@@ -18,6 +19,7 @@ STAGE_900m := 16_meco
 STAGE_1000 := 15_spare
 STAGE_1000b := 15_spare
 STAGE_1000c := 15_spare
+STAGE_1000d := 15_spare
 VIEWS_870 := views
 VIEWS_900 := views_900
 VIEWS_900f := views_900f
@@ -26,6 +28,7 @@ VIEWS_900m := views_900m
 VIEWS_1000 := views_1000
 VIEWS_1000b := views_1000b
 VIEWS_1000c := views_1000c
+VIEWS_1000d := views_1000d
 PERIOD_870 := 1149.4
 PERIOD_900 := 1111.1
 PERIOD_900f := 1111.1
@@ -34,6 +37,7 @@ PERIOD_900m := 1111.1
 PERIOD_1000 := 1000
 PERIOD_1000b := 1000
 PERIOD_1000c := 1000
+PERIOD_1000d := 1000
 TITLE_870 := 870 MHz revision
 TITLE_900 := 900 MHz revision
 TITLE_900f := 900f revision (900 MHz, release 1.1)
@@ -42,6 +46,7 @@ TITLE_900m := 900m revision (900 MHz metal-only change, release 1.2)
 TITLE_1000 := 1000 revision (the 1 GHz grade of the 900m function, release 1.3)
 TITLE_1000b := 1000b revision (the 1 GHz grade's power recovery, release 1.4)
 TITLE_1000c := 1000c revision (the 1 GHz grade's clock gating, release 1.5)
+TITLE_1000d := 1000d revision (the 1 GHz grade with the register file's commit mend)
 CORNERS := slow typical fast
 PIN_REPORT := $(FLOW)/2_floorplan/pins.rpt
 ECO_SCRIPTS := $(notdir $(wildcard flow/eco*.tcl))
@@ -70,14 +75,15 @@ handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN
 	$(if $(filter 900s,$(1)),spare_map.txt $(addprefix eco/,$(SPARE_SCRIPTS) eco_steps.tcl 900f.patch)) \
 	$(if $(filter 900m,$(1)),spare_map.txt $(addprefix eco/,$(MECO_SCRIPTS) rounds.rpt connections.rpt 900f.patch 900m.patch)) \
 	$(if $(filter 1000 1000b 1000c,$(1)),spare_map.txt $(addprefix eco/,900f.patch 900m.patch)) \
-	$(if $(filter 1000b 1000c,$(1)),chains.txt)
+	$(if $(filter 1000d,$(1)),spare_map.txt $(addprefix eco/,900f.patch 900m.patch 1000d.patch)) \
+	$(if $(filter 1000b 1000c 1000d,$(1)),chains.txt)
 
 # files written with each finished stage's database
 define stage_outputs
 $(FLOW)/$(1)/$(DESIGN).v $(FLOW)/$(1)/$(DESIGN).spef $(FLOW)/$(1)/$(DESIGN).def: $(FLOW)/$(1)/$(DESIGN).odb ;
 endef
 # (the grade's come from its sub-make, scripts/grade.mk)
-$(foreach revision,$(filter-out 1000 1000b 1000c,$(REVISIONS)),$(eval $(call stage_outputs,$(STAGE_$(revision)))))
+$(foreach revision,$(filter-out 1000 1000b 1000c 1000d,$(REVISIONS)),$(eval $(call stage_outputs,$(STAGE_$(revision)))))
 $(PIN_REPORT): $(FLOW)/2_floorplan/$(DESIGN).odb ;
 
 # pin orders, committed under doc/ and checked against each revision's layout
