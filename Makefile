@@ -209,7 +209,7 @@ $(FLOW)/views_900/$(DESIGN).lef: $(FLOW)/views_900/$(DESIGN)_slow.lib ;
 # every revision, each with the sign-off command and the own checks; every step runs, and any failure
 # fails the target at the end. From a clean checkout every stage is built first, since each
 # follows its inputs' content
-signoff: final eco feco spare meco grade grade-b grade-c grade-d
+signoff: final eco feco spare meco grade grade-b grade-c grade-d grade-d-synth deco-source
 	@failed=""; \
 	$(MAKE) --no-print-directory feco-bench || failed="$$failed bench-900f"; \
 	$(MAKE) --no-print-directory patch-check || failed="$$failed patch-check"; \

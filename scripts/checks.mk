@@ -203,7 +203,7 @@ workload_netlist_1000d = python3 scripts/flop_probe.py $(2) $(CYCLES)/$(1)_flops
 
 cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14_feco/$(DESIGN).v \
 	$(FLOW)/15_spare/$(DESIGN).v $(FLOW)/16_meco/$(DESIGN).v $(GRADE_FLOW)/15_spare/$(DESIGN).v \
-	$(GRADE_B_FLOW)/15_spare/$(DESIGN).v $(GRADE_C_FLOW)/15_spare/$(DESIGN).v $(GRADE_D_FLOW)/15_spare/$(DESIGN).v \
+	$(GRADE_B_FLOW)/15_spare/$(DESIGN).v $(GRADE_C_FLOW)/15_spare/$(DESIGN).v $(GRADE_C_FLOW)/16_deco/$(DESIGN).v \
 	$(CYCLE_INPUTS) $(FECO_RTL) $(FECO_BENCH) $(MECO_RTL) $(MECO_BENCH) $(DECO_RTL) $(DECO_BENCH)
 	@mkdir -p $(CYCLES)
 	@$(call cycles_run,rtl_870,$(call workload_rtl,rtl_870,$(PERIOD_12_final)))
@@ -220,7 +220,7 @@ cycles-check: $(FLOW)/12_final/$(DESIGN).v $(FLOW)/13_eco/$(DESIGN).v $(FLOW)/14
 	@$(call cycles_run,1000b,$(call workload_netlist_900m,1000b,$(GRADE_B_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@$(call cycles_run,1000c,$(call workload_netlist_900m,1000c,$(GRADE_C_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
 	@$(call cycles_run,rtl_1000d,$(call workload_rtl_1000d,rtl_1000d,$(PERIOD_grade)))
-	@$(call cycles_run,1000d,$(call workload_netlist_1000d,1000d,$(GRADE_D_FLOW)/15_spare/$(DESIGN).v,$(PERIOD_grade)))
+	@$(call cycles_run,1000d,$(call workload_netlist_1000d,1000d,$(GRADE_C_FLOW)/16_deco/$(DESIGN).v,$(PERIOD_grade)))
 	@python3 scripts/check_cycles.py --rtl rtl_870=$(CYCLES)/rtl_870.log --rtl rtl_900=$(CYCLES)/rtl_900.log \
 	    --rtl rtl_900f=$(CYCLES)/rtl_900f.log --rtl rtl_900m=$(CYCLES)/rtl_900m.log \
 	    --netlist 12_final=$(CYCLES)/12_final.log --netlist 13_eco=$(CYCLES)/13_eco.log \

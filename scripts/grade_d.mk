@@ -4,7 +4,6 @@ grade_d_goal := $(.DEFAULT_GOAL)
 
 DECO_PATCH := eco/1000d.patch
 GRADE_D_CONFIG := $(DECO_CONFIG)
-GRADE_D_STAGE := 15_spare
 grade_d_make = $(MAKE) --no-print-directory GRADE=1000d FLOW=$(GRADE_D_FLOW)
 
 .PHONY: deco-source deco-bench-bad grade-d-bench grade-d grade-d-synth grade-d-place grade-d-cts grade-d-route \
@@ -66,78 +65,73 @@ deco_bad = copy=$(DECO_SIM)/$(1); rm -rf $$copy && mkdir -p $$copy; \
 deco-bench-bad: $(DECO_SRC)/applied tests/cases/commit_refused_early.patch
 	@status=0; $(foreach fault,$(DECO_FAULTS),$(call deco_bad,$(fault))) exit $$status
 
-# the stages, each from the 870 MHz floorplan's macro columns; the ECO rounds and the spares end the layout
-grade-d-synth: $(DECO_SRC)/applied
-	$(grade_d_make) synth
+# the thrice-patched copy synthesized with revision 1000c's settings, whose netlist the sign-off
+# compares with the rtl
+grade-d-synth: $(GRADE_D_FLOW)/1_synth/$(DESIGN).v
 
-grade-d-place: $(DECO_SRC)/applied $(FLOW)/2_floorplan/$(DESIGN).odb
-	$(grade_d_make) place
-
-grade-d-cts: $(DECO_SRC)/applied $(FLOW)/2_floorplan/$(DESIGN).odb
-	$(grade_d_make) cts
-
-grade-d-route: $(DECO_SRC)/applied $(FLOW)/2_floorplan/$(DESIGN).odb
-	$(grade_d_make) final
-
-grade-d-eco: $(DECO_SRC)/applied $(GRADE_D)/design.json $(FLOW)/2_floorplan/$(DESIGN).odb
-	$(grade_d_make) eco
-
-grade-d: $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).odb
+# revision 1000d: a metal-only change on revision 1000c's spare stage, in 1000c's folder
+DECO_STAGE := $(GRADE_C_FLOW)/16_deco
+grade-d: $(DECO_STAGE)/$(DESIGN).odb $(DECO_STAGE)/$(DESIGN).gds
 
 ifeq ($(filter 1000 1000b 1000c 1000d,$(GRADE)),)
-$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).odb: FORCE | $(DECO_SRC)/applied $(GRADE_D)/design.json \
-	    $(FLOW)/2_floorplan/$(DESIGN).odb
-	$(grade_d_make) spare
 $(GRADE_D_FLOW)/1_synth/$(DESIGN).v: FORCE | $(DECO_SRC)/applied
 	$(grade_d_make) synth
-$(addprefix $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN),.def .v .spef .gds) \
-	$(addprefix $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/,clock.rpt chains.txt): $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).odb ;
 
-$(GRADE_D_FLOW)/views_1000d/$(DESIGN)_%.lib: $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).odb flow/views.tcl $(FUNC_SDC)
+$(DECO_STAGE)/inputs.sha256: FORCE | $(GRADE_C_FLOW)/$(GRADE_C_STAGE)/$(DESIGN).odb
 	@mkdir -p $(@D)
-	FLOW_DIR=$(GRADE_D_FLOW) VIEW_CORNER=$* VIEW_STAGE=$(GRADE_D_STAGE) VIEW_DIR=views_1000d CORE_PERIOD_PS=1000 \
+	@sha256sum flow/deco.tcl flow/deco_edit.tcl flow/clock_report.tcl $(TIMING) \
+	    $(addprefix $(GRADE_C_FLOW)/$(GRADE_C_STAGE)/,$(DESIGN).odb $(DESIGN).spef chains.txt) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DECO_STAGE)/$(DESIGN).odb: $(DECO_STAGE)/inputs.sha256
+	FLOW_DIR=$(GRADE_C_FLOW) CORE_PERIOD_PS=1000 $(call layout,$(@D)/log,flow/deco.tcl)
+
+$(DECO_STAGE)/$(DESIGN).gds: $(DECO_STAGE)/$(DESIGN).odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(DECO_STAGE)/$(DESIGN).def $@ $(PLATFORM)/KLayout/asap7.lyt 'fakeram_.*' \
+	    $(TECH_LEF) $(LEFS) -- $(CELL_GDS) > $(@D)/gds.log
+
+$(addprefix $(DECO_STAGE)/$(DESIGN),.def .v .spef) $(addprefix $(DECO_STAGE)/,clock.rpt chains.txt connections.rpt \
+	spares_used.txt): $(DECO_STAGE)/$(DESIGN).odb ;
+
+$(GRADE_C_FLOW)/views_1000d/$(DESIGN)_%.lib: $(DECO_STAGE)/$(DESIGN).odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	FLOW_DIR=$(GRADE_C_FLOW) VIEW_CORNER=$* VIEW_STAGE=16_deco VIEW_DIR=views_1000d CORE_PERIOD_PS=1000 \
 	    $(call layout,$(@D)/$*.log,flow/views.tcl)
 
-$(GRADE_D_FLOW)/views_1000d/$(DESIGN).lef: $(GRADE_D_FLOW)/views_1000d/$(DESIGN)_slow.lib ;
+$(GRADE_C_FLOW)/views_1000d/$(DESIGN).lef: $(GRADE_C_FLOW)/views_1000d/$(DESIGN)_slow.lib ;
 endif
 
-# own checks, and their bad inputs, as for revision 1000c
+# own checks on the changed layout, in revision 1000c's sub-make, and their bad inputs
 grade-d-checks: grade-d
-	$(grade_d_make) own-checks STAGE=$(GRADE_D_STAGE)
+	$(grade_c_make) own-checks STAGE=16_deco
 
 grade-d-checks-bad: grade-d
-	$(grade_d_make) scan-sim-bad slvt-share-bad floorplan-check-bad clock-check-bad spare-checks-bad \
-	    SCAN_NETLIST=$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).v SCAN_REPORT=$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/chains.txt \
-	    CLOCK_REPORT=$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/clock.rpt
-	$(grade_d_make) scan-stale-bad SCAN_NETLIST=$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).v \
-	    STALE_REPORT=$(GRADE_D_FLOW)/6_scan_stitch/chains.txt
-	$(grade_d_make) scan-gate-bad SCAN_NETLIST=$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).v \
-	    SCAN_REPORT=$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/chains.txt
+	$(grade_c_make) scan-sim-bad slvt-share-bad floorplan-check-bad clock-check-bad \
+	    SCAN_NETLIST=$(DECO_STAGE)/$(DESIGN).v SCAN_REPORT=$(DECO_STAGE)/chains.txt CLOCK_REPORT=$(DECO_STAGE)/clock.rpt
+	$(grade_c_make) scan-gate-bad SCAN_NETLIST=$(DECO_STAGE)/$(DESIGN).v SCAN_REPORT=$(DECO_STAGE)/chains.txt
 
-# the netlist against the thrice-patched rtl with the hints of its own synthesis and a library gate
-# standing for each enable, as for revision 1000c; and the proof seen to find the gate that drives
-# apb_pready turned from AND to OR
+# the changed netlist against the thrice-patched rtl, with the hints of the thrice-patched copy's
+# synthesis and a library gate standing for each enable, as the 900m revision's proof takes the
+# twice-patched copy's; and the proof seen to find the change's NAND2 turned into a NOR2
 GRADE_D_EQUIV := EQUIV_CLOCK_GATES=enables
 grade-d-synth-equiv: $(GRADE_D_FLOW)/1_synth/$(DESIGN).v
 	$(GRADE_D_EQUIV) $(call equivalence,$(EQUIV)/grade_d_synth,$<,$(GRADE_D_FLOW)/1_synth/hints,$(CHANNELS_PER_CYCLE),$(DECO_RTL))
 
-grade-d-equiv: grade-d
-	$(GRADE_D_EQUIV) $(call equivalence,$(EQUIV)/grade_d,$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).v,$(GRADE_D_FLOW)/1_synth/hints,$(CHANNELS_PER_CYCLE),$(DECO_RTL))
+grade-d-equiv: grade-d $(GRADE_D_FLOW)/1_synth/$(DESIGN).v
+	$(GRADE_D_EQUIV) $(call equivalence,$(EQUIV)/grade_d,$(DECO_STAGE)/$(DESIGN).v,$(GRADE_D_FLOW)/1_synth/hints,$(CHANNELS_PER_CYCLE),$(DECO_RTL))
 
-grade-d-equiv-bad: grade-d
+grade-d-equiv-bad: grade-d $(GRADE_D_FLOW)/1_synth/$(DESIGN).v
 	@mkdir -p $(EQUIV)
-	python3 tests/cases/break_netlist.py $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).v $(EQUIV)/grade_d_broken.v apb_pready
+	python3 tests/cases/break_netlist.py $(DECO_STAGE)/$(DESIGN).v $(EQUIV)/grade_d_broken.v deco_start_n
 	$(GRADE_D_EQUIV) $(call equivalence_differs,$(EQUIV)/grade_d_broken,$(EQUIV)/grade_d_broken.v,$(GRADE_D_FLOW)/1_synth/hints,$(CHANNELS_PER_CYCLE),$(DECO_RTL))
 
 grade-d-picture: grade-d
-	$(PYTHON_EXE) scripts/design_picture.py $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).def doc/layout_1000d.png $(LEFS)
-	$(PYTHON_EXE) scripts/congestion_map.py $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).def \
-	    $(GRADE_D_FLOW)/9_global_route/congestion.rpt doc/congestion_1000d.png $(LEFS)
+	$(PYTHON_EXE) scripts/design_picture.py $(DECO_STAGE)/$(DESIGN).def doc/layout_1000d.png $(LEFS)
 
 GRADE_D_SIGNOFF_DIR ?= build/signoff/$(DESIGN)-1000d
 grade-d-drop-map: grade-d
-	$(call drop_map,$(GRADE_D_SIGNOFF_DIR),$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/$(DESIGN).def,doc/drop_map_1000d.png,$(GRADE_D_FLOW)/$(GRADE_D_STAGE)/drop_map.rpt)
-	@cat $(GRADE_D_FLOW)/$(GRADE_D_STAGE)/drop_map.rpt
+	$(call drop_map,$(GRADE_D_SIGNOFF_DIR),$(DECO_STAGE)/$(DESIGN).def,doc/drop_map_1000d.png,$(DECO_STAGE)/drop_map.rpt)
+	@cat $(DECO_STAGE)/drop_map.rpt
 
 # the revision's interface arcs against revision 1000c's, at each corner
 grade-d-arcs: $(HANDOFF)/1000c/manifest.sha256 $(HANDOFF)/1000d/manifest.sha256 scripts/compare_arcs.py

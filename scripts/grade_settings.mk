@@ -105,8 +105,9 @@ endif
 
 # revision 1000c: the clock gating of the grade, in its own folder, synthesized again from the
 # twice-patched copy with register clock gates, in revision 1000's outline, macro columns and pins,
-# with revision 1000b's five levers. Revision 1000d: the same settings in a folder of its own, on the
-# thrice-patched copy (the register file's commit mend, eco/1000d.patch)
+# with revision 1000b's five levers. The same settings synthesize the thrice-patched copy (the register
+# file's commit mend, eco/1000d.patch) in a folder of its own, whose netlist revision 1000d's sign-off
+# compares with the rtl
 GRADE_C_FLOW := build/flow_1000c
 GRADE_D_FLOW := build/flow_1000d
 
@@ -141,9 +142,8 @@ SYNTH_AFTER := python3 scripts/gate_test_enable.py
 $(FLOW)/1_synth/inputs.sha256: scripts/gate_test_enable.py
 
 # the gates replace about 9,000 enable multiplexers, so the gated netlist starts at 50.12% of the
-# frozen outline (11,139.4 um2 of cells with their scan twins), where revision 1000's started at 52.23%;
-# revision 1000d's netlist starts at 50.04% (11,106.1 um2)
-export FLOORPLAN_UTILIZATION := $(if $(filter 1000d,$(GRADE)),0.5004,0.5012)
+# frozen outline (11,139.4 um2 of cells with their scan twins), where revision 1000's started at 52.23%
+export FLOORPLAN_UTILIZATION := 0.5012
 
 # gates split after global placement, so that each copy drives the registers of one leaf region
 export GATE_SPLIT_SPAN := 30
@@ -164,6 +164,8 @@ SETTINGS_15_spare := SPARE_START=$(SPARE_START) SPARE_CHAINS=$(SPARE_CHAINS) \
 	SPARE_CLUSTER_REACH=$(SPARE_CLUSTER_REACH) SPARE_KIND_REACH=$(SPARE_KIND_REACH)
 CHECKS := build/checks_$(GRADE)
 STAGE_CHECK_SETTINGS_15_spare := SCAN_REPORT=$(FLOW)/15_spare/chains.txt RESET_SOURCES="$(SYNTH_RTL)" RESET_NAME=rtl_$(GRADE)
+# revision 1000d's metal-only change on this layout runs the thrice-patched rtl
+STAGE_CHECK_SETTINGS_16_deco := SCAN_REPORT=$(FLOW)/16_deco/chains.txt RESET_SOURCES="$(DECO_RTL)" RESET_NAME=rtl_1000d
 REVISION_SETTINGS := ; revision=$(REVISION) FLOW_DIR=$(FLOW_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) CORE_GRID=$(CORE_GRID) \
 	SCAN_RESTITCH=$(SCAN_RESTITCH) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \

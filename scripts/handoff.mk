@@ -10,7 +10,7 @@ $(foreach revision,870 900 900f 900s 900m,$(eval FLOW_$(revision) := $(FLOW)))
 FLOW_1000 := $(GRADE_FLOW)
 FLOW_1000b := $(GRADE_B_FLOW)
 FLOW_1000c := $(GRADE_C_FLOW)
-FLOW_1000d := $(GRADE_D_FLOW)
+FLOW_1000d := $(GRADE_C_FLOW)
 STAGE_870 := 12_final
 STAGE_900 := 13_eco
 STAGE_900f := 14_feco
@@ -19,7 +19,7 @@ STAGE_900m := 16_meco
 STAGE_1000 := 15_spare
 STAGE_1000b := 15_spare
 STAGE_1000c := 15_spare
-STAGE_1000d := 15_spare
+STAGE_1000d := 16_deco
 VIEWS_870 := views
 VIEWS_900 := views_900
 VIEWS_900f := views_900f
@@ -46,7 +46,7 @@ TITLE_900m := 900m revision (900 MHz metal-only change, release 1.2)
 TITLE_1000 := 1000 revision (the 1 GHz grade of the 900m function, release 1.3)
 TITLE_1000b := 1000b revision (the 1 GHz grade's power recovery, release 1.4)
 TITLE_1000c := 1000c revision (the 1 GHz grade's clock gating, release 1.5)
-TITLE_1000d := 1000d revision (the 1 GHz grade with the register file's commit mend)
+TITLE_1000d := 1000d revision (the 1 GHz grade's commit mend, a metal-only change on 1000c)
 CORNERS := slow typical fast
 PIN_REPORT := $(FLOW)/2_floorplan/pins.rpt
 ECO_SCRIPTS := $(notdir $(wildcard flow/eco*.tcl))
@@ -75,7 +75,7 @@ handoff_files = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(CORNERS),$(DESIGN
 	$(if $(filter 900s,$(1)),spare_map.txt $(addprefix eco/,$(SPARE_SCRIPTS) eco_steps.tcl 900f.patch)) \
 	$(if $(filter 900m,$(1)),spare_map.txt $(addprefix eco/,$(MECO_SCRIPTS) rounds.rpt connections.rpt 900f.patch 900m.patch)) \
 	$(if $(filter 1000 1000b 1000c,$(1)),spare_map.txt $(addprefix eco/,900f.patch 900m.patch)) \
-	$(if $(filter 1000d,$(1)),spare_map.txt $(addprefix eco/,900f.patch 900m.patch 1000d.patch)) \
+	$(if $(filter 1000d,$(1)),spare_map.txt $(addprefix eco/,deco.tcl deco_edit.tcl connections.rpt 900f.patch 900m.patch 1000d.patch)) \
 	$(if $(filter 1000b 1000c 1000d,$(1)),chains.txt)
 
 # files written with each finished stage's database
@@ -156,7 +156,7 @@ $(HANDOFF)/$(1)/chains.txt: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb
 $(HANDOFF)/$(1)/spare_map.txt: $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).odb scripts/spare_map.py
 	@mkdir -p $$(@D)
 	python3 scripts/spare_map.py $(FLOW_$(1))/$(STAGE_$(1))/$(DESIGN).def "$(DESIGN) $(TITLE_$(1)): spare cells free" $$@ \
-	    $(if $(filter 16_meco,$(STAGE_$(1))),$(FLOW_$(1))/$(STAGE_$(1))/spares_used.txt)
+	    $(if $(filter 16_meco 16_deco,$(STAGE_$(1))),$(FLOW_$(1))/$(STAGE_$(1))/spares_used.txt)
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
 

@@ -2,17 +2,13 @@ include = ["signoff/dab_engine_1000d.limits.toml", "signoff/dab_engine.common.to
 design = "build/grade_d/design.json"
 name = "dab_engine-1000d"
 
-# the layout judged: the spare stage, or an ECO round's own database while the rounds run
-[vars]
-eco_stage = "15_spare"
-
-# the grade with the register file's commit mend: the thrice-patched copy synthesized with register
-# clock gates and laid out with revision 1000c's settings in the 870 MHz layout's outline, macro
-# columns and pin order
+# the grade's commit mend, a third patch after the 900f and 900m ones, made on revision 1000c's layout
+# by changing connections of two of its spares alone; the thrice-patched copy's synthesis with
+# revision 1000c's settings is the netlist compared with the rtl
 [files]
 synth = "build/flow_1000d/1_synth/dab_engine.v"
-def = "build/flow_1000d/$eco_stage/dab_engine.def"
-gds = "build/flow_1000d/$eco_stage/dab_engine.gds"
+def = "build/flow_1000c/16_deco/dab_engine.def"
+gds = "build/flow_1000c/16_deco/dab_engine.gds"
 
 [[mode]]
 name = "func"
@@ -24,9 +20,9 @@ name = "shift"
 sdc = ["constraints/dab_engine_shift.sdc"]
 
 [frozen]
-start = "build/flow/12_final/dab_engine.def"
-keep = ["pins", "pin_order", "outline", "ports"]
-reason = "a new base in the 870 MHz revision's slot of the cluster: the same outline, pins, pin order and ports, with every cell placed again from a new synthesis"
+start = "build/flow_1000c/15_spare/dab_engine.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "a metal-only change on revision 1000c's layout in its slot of the cluster: the same base layers, pins, pin order, outline, ports and clock tree"
 
 [[goal]]
 figure = "period_ns"
