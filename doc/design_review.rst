@@ -12,7 +12,8 @@ sign-off found G5, and the correction of G5 found G6 (release 1.3.1); the
 review of the release 1.3.1 work gave T1 to T5, and the review of the power
 recovery of the grade, revision 1000b (release 1.4), gave P1 to P6. The
 review of release 1.4 gave N1 and N2, and the review of the clock gating of
-the grade, revision 1000c (release 1.5), gave Q1 to Q9. Each
+the grade, revision 1000c (release 1.5), gave Q1 to Q9. The commit mend of
+revision 1000d (release 1.6) gave D1 and D2. Each
 row gives the failing case, its severity, the fix now in the plan or the
 interface document, and the testbench run or flow run that covers it. Runs
 named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
@@ -113,7 +114,9 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        takes the cleared geometry. A stream ready can also fall in mid-cycle.
      - The reset synchronizer's output passes two further unscanned flops
        before any use, ready gating and clock-gate enables included, so
-       assertion and release are both synchronous and timed.
+       assertion and release are both synchronous and timed. The core copies
+       the geometry before an APB reset can clear it only with ``core_clk``
+       at 5 to 64 times ``apb_clk`` (the plan's "Clocks, resets and test").
      - Reset paths timed as ordinary paths in sign-off; ``test=reset_apb``:
        APB reset asserted around a commit.
    * - C2
@@ -572,3 +575,34 @@ named ``test=...`` are testbench runs (``tb/dab_tb.sv``).
        made, with its steps side by side.
      - No patch was made, so CI gained no step; its time is in the release
        record.
+   * - D1
+     - high
+     - The register file starts an access at the edge that ends its setup
+       phase. When that edge is the one at which the APB domain enters reset,
+       ``apb_pready`` stays 0 and the transfer never completes, yet a
+       ``COMMIT`` has raised the commit request, and the core swaps the
+       window in before the reset clears the request. Every revision up to
+       1000c has this.
+     - Revision 1000d (``eco/1000d.patch``): the reset synchronizer's stage
+       before its output is brought out, and no access starts while it is 1,
+       so a write takes effect only if its transfer completes. The geometry
+       then stays for at least two APB cycles after the request rises. The
+       layout change connects two spares of the 1000c layout.
+     - ``test=commits`` on the thrice-patched copy (run ``d01``): a COMMIT
+       sampled on the entering edge has no effect, and one sampled an edge
+       earlier completes and is taken; ``make deco-bench-bad``: the run fails
+       on the twice-patched RTL and on an over-mend that refuses the earlier
+       COMMIT, at 1.0 and 1.1494 ns; ``make grade-d-equiv``: the changed
+       netlist proved equal to the thrice-patched RTL (run ``d02``).
+   * - D2
+     - medium
+     - The crossings hold their data stable only within a ratio of the two
+       clocks. Outside it an APB reset can clear a commit's geometry before
+       the core copies it, a counter read after a cut handshake can return
+       another counter, and a short core reset can go unseen in ``STATUS``.
+     - The interface and the integration notes require ``core_clk`` at 5 to
+       64 times ``apb_clk``, which the plan derives; the sign-off
+       configurations' crossing reasons name the ratio.
+     - The bench runs at 8.7 and 10 times (``test=reset_apb``,
+       ``test=reset_core``, ``test=read_clear`` at 1.1494 and 1.0 ns); the
+       bounds themselves were not run in the project's bench.

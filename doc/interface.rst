@@ -24,7 +24,9 @@ Ports
      - 1
      - --
      - west
-     - Core clock, 870 MHz (900 MHz after the ECO)
+     - Core clock, 870 MHz, 900 MHz for revisions 900 to 900m, 1.0 GHz for
+       the 1 GHz grade (1000 to 1000d). In functional mode it runs at 5 to 64
+       times the frequency of ``apb_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -108,7 +110,8 @@ Ports
      - 1
      - --
      - west
-     - APB clock, 100 MHz, asynchronous to ``core_clk``
+     - APB clock, 100 MHz, asynchronous to ``core_clk`` and within the
+       ratio given for it
    * - ``apb_rst_n``
      - in
      - 1
@@ -357,12 +360,14 @@ are not counted.
 Registers
 ---------
 
-The register file has three versions. Release 1.0 (the 870 MHz and 900 MHz
+The register file has four versions. Release 1.0 (the 870 MHz and 900 MHz
 revisions) has no read-and-clear counters. The 900f revision of release 1.1
 adds ``COUNTER_RC`` and reads a new ``ID``, so that software can tell it
 apart. The 900s revision of release 1.2 has the 900f register file. The 900m
 revision of release 1.2 adds ``DRAINING`` to ``STATUS`` and reads its own
-``ID``. Everything else is the same in all five revisions.
+``ID``, and revisions 1000, 1000b and 1000c have the 900m register file.
+Revision 1000d has it with the commit mend described below and reads the
+same ``ID``. Everything else is the same in all nine revisions.
 
 .. list-table:: Identifier of each revision
    :header-rows: 1
@@ -373,15 +378,25 @@ revision of release 1.2 adds ``DRAINING`` to ``STATUS`` and reads its own
      - 0x0DAB0001
    * - 900f (release 1.1), 900s (release 1.2)
      - 0x0DAB0002
-   * - 900m (release 1.2)
+   * - 900m (release 1.2), 1000, 1000b, 1000c, 1000d
      - 0x0DAB0003
 
-All registers are 32 bits in the ``apb_clk`` domain. An access to a
-read-write or write-only register takes one access cycle (``apb_pready`` at 1
-in the first access-phase cycle). A counter read waits, with ``apb_pready``
-at 0, for a snapshot from the core domain. Writes honour ``apb_pstrb`` byte by
-byte. An address that is not listed returns ``apb_pslverr`` and 0. A write to
-a read-only register returns ``apb_pslverr`` and changes nothing.
+All registers are 32 bits in the ``apb_clk`` domain. Every access other than
+a counter read takes one access cycle (``apb_pready`` at 1 in the first
+access-phase cycle). A counter read waits, with ``apb_pready`` at 0, for a
+snapshot from the core domain. Writes honour ``apb_pstrb`` byte by byte. An
+address that is not listed returns ``apb_pslverr`` and 0. A write to a
+read-only register returns ``apb_pslverr`` and changes nothing, except a
+write to ``STATUS``, which returns no ``apb_pslverr``. A read of ``COMMIT``
+returns 0 without ``apb_pslverr``.
+
+In revision 1000d a write takes effect only if its transfer completes
+(``apb_pready`` at 1 in its access phase): no access starts on the
+``apb_clk`` edge at which the APB domain enters reset. In the other
+revisions a write whose setup phase is sampled on that edge takes effect
+although ``apb_pready`` stays 0. The reset restores the registers one edge
+later, but a ``COMMIT`` written so has already raised the commit request,
+and the core can swap the window in with the geometry written before.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +416,7 @@ a read-only register returns ``apb_pslverr`` and changes nothing.
      - RO, W1C
      - 0
      - 0 ``SLOT_FULL``; 1 ``CORE_RESET``; 2 ``RECOMMIT`` (write 1 to clear);
-       3 ``DRAINING`` (900m only, 0 in the other revisions); 31:16 ``COMMITS``
+       3 ``DRAINING`` (900m and later, 0 in the earlier revisions); 31:16 ``COMMITS``
    * - 0x008
      - ``COMMIT``
      - WO
@@ -431,7 +446,7 @@ a read-only register returns ``apb_pslverr`` and changes nothing.
      - ``COUNTER_RC[i]``
      - RO, clear on read
      - 0
-     - Counter i, cleared by the read (900f only; release 1.0 answers
+     - Counter i, cleared by the read (900f and later; release 1.0 answers
        0x180 to 0x19C with ``apb_pslverr`` as unlisted addresses)
 
 Bits of a register that the table does not name read 0 and ignore writes.
@@ -441,10 +456,12 @@ geometry at a swap and the handshake has returned to idle. While it is 1, a
 write to ``SHAPE``, ``ORIGIN``, ``WINDOW`` or ``COMMIT`` returns
 ``apb_pslverr`` and changes nothing. ``CORE_RESET`` is a synchronized copy of
 the core's reset and clear-sweep state; while it is 1 the same writes are
-refused the same way. ``COMMITS`` counts the geometries taken by the core
+refused the same way. Like that of ``DRAINING``, its synchronizer is not
+reset by an APB reset, so the first access after an APB reset reads the
+core's state. ``COMMITS`` counts the geometries taken by the core
 since the last APB reset, modulo 65,536.
 
-``DRAINING`` (900m) is 1 while a drain is in progress. In the core domain it
+``DRAINING`` (900m and later) is 1 while a drain is in progress. In the core domain it
 is 1 from the core cycle after a drain starts until its last beat has been
 accepted at the south port, so beats that wait in the drain buffer or in the
 output register because ``s_drn_ready`` is 0 keep it at 1. It is held in a
@@ -470,34 +487,35 @@ that never held in the core. Software that sees ``DRAINING`` fall must read
      - Counts
    * - 0
      - ``SAMPLES``
-     - Sample gradient beats sent
+     - Sample gradient beats, each when it is transferred at the north port
    * - 1
      - ``QUERIES``
-     - Sample gradient beats sent with ``n_sgr_last``
+     - Sample gradient beats with ``n_sgr_last``, each when it is transferred
    * - 2
      - ``WINDOWS``
      - Windows swapped in
    * - 3
      - ``OUT_OF_WINDOW``
-     - Samples returned with bit 117
+     - Sample gradient beats with bit 117, each when it is transferred
    * - 4
      - ``INVALID``
-     - Samples returned with bit 116
+     - Sample gradient beats with bit 116, each when it is transferred
    * - 5
      - ``LOAD_ERRORS``
      - Value loads rejected
    * - 6
      - ``QUERY_ERRORS``
-     - Malformed query transfers dropped
+     - Malformed query transfers dropped, each when the engine parses the
+       beat that makes it malformed, after the beats accepted before it
    * - 7
      - ``DRAINS``
-     - Drains completed
+     - Drains completed, each when the last beat of the drain is transferred
 
 Counters are 32 bits, wrap, and are cleared by a core reset. A read of
 ``COUNTER[i]`` returns the count as it stood in one core cycle between the
 start of the access and its end, and leaves the counter as it is.
 
-A read of ``COUNTER_RC[i]`` (900f) returns the count as it stood in one core
+A read of ``COUNTER_RC[i]`` (900f and later) returns the count as it stood in one core
 cycle between the start of the access and its end, and clears the counter in
 that same core cycle. An event in the clearing cycle counts 1 in the new
 count, so that outside a reset no event is lost or counted twice: the values
@@ -519,8 +537,9 @@ Resets
 Each reset is asserted and released synchronously inside its domain: the
 reset pin passes a two-flop reset synchronizer and then two further flops, so
 the logic enters reset two to three rising edges of its clock after the pin
-falls and leaves it four to five edges after the pin rises. In ``test_mode``
-the synchronizer is bypassed and the pin feeds the two further flops.
+falls and leaves it four to five edges after the pin rises. A reset pin must
+stay low for at least one cycle of its domain's clock. In ``test_mode`` the
+synchronizer is bypassed and the pin feeds the two further flops.
 
 While a domain is in reset its ready outputs (``n_qry_ready``,
 ``s_val_ready`` for the core, ``apb_pready`` for APB) are 0, so no port
@@ -543,15 +562,16 @@ belongs to the traffic that the reset aborts.
        read-and-clear, ends at once with ``apb_pslverr`` and data 0. A commit in progress, or a committed geometry not yet
        swapped in, is dropped: ``SLOT_FULL`` returns to 0 and ``RECOMMIT`` is
        set. Geometry writes and commits return ``apb_pslverr`` until
-       ``CORE_RESET`` is 0. ``DRAINING`` (900m) falls two to three edges
-       after the core enters reset.
+       ``CORE_RESET`` is 0. ``DRAINING`` (900m and later) falls two to
+       three edges after the core enters reset.
    * - ``apb_rst_n`` alone
      - The active window and its geometry are kept and computing goes on. A
        committed geometry not yet swapped in is dropped.
      - Registers return to their reset values and both handshakes to idle.
        A read-and-clear in progress is abandoned. The core may already have
-       cleared its counter, and that count is then lost. ``DRAINING`` (900m)
-       keeps following the core, since its synchronizer is not reset.
+       cleared its counter, and that count is then lost. ``DRAINING`` (900m
+       and later) keeps following the core, since its synchronizer is not
+       reset.
 
 Neighbours must treat a core reset as the end of every transfer in progress:
 the attention unit restarts with a header beat, the L2 slice restarts a load
@@ -584,6 +604,13 @@ Ordering where requests meet
    * - A commit and a swap meet
      - The swap takes whichever geometry is in the slot when its other two
        conditions hold. A commit that arrives later waits for the next swap.
+   * - A core reset and the swap of a commit meet
+     - The commit may show as taken (counted in ``COMMITS``, ``RECOMMIT`` at
+       0) or as dropped (``RECOMMIT`` at 1, not counted). The reset clears the
+       window either way.
+   * - An APB reset and a swap meet
+     - ``COMMITS`` reads 0 afterwards. Only ``WINDOWS`` tells whether the
+       swap took place.
    * - A counter read during a core reset
      - Ends at once with ``apb_pslverr`` and data 0. For ``COUNTER_RC``
        the reset clears the counter anyway.

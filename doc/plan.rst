@@ -307,9 +307,24 @@ is typical.
 Only two kinds of signal cross between the domains. Configuration crosses
 from APB to core, and counter snapshots from core to APB, over four-phase
 request and acknowledge handshakes whose request and acknowledge pass
-two-flop synchronizers. The data of each is held stable by the protocol while
-the request is high, so it crosses as qualified data. The core's reset and
-sweep state crosses to the APB domain through one more synchronizer.
+two-flop synchronizers. Within the clock ratio below, the data of each is held
+stable by the protocol while the request is high, so it crosses as qualified
+data. The core's reset and sweep state crosses to the APB domain through one
+more synchronizer.
+
+In functional mode ``core_clk`` must run at 5 to 64 times the frequency of
+``apb_clk`` (8.7 to 10 times at the rated clocks). The lower bound comes from
+APB resets. The core side of a commit or counter handshake follows a change
+of its request within four core cycles, one of them for a metastable first
+stage, and at 5 times that is less than one APB cycle. So the core copies a
+commit's geometry before an APB reset can clear it, and the acknowledge of a
+handshake that an APB reset cut has fallen before the first access after the
+reset. The upper bound comes from core resets. The core's reset and clear
+sweep lasts at least 258 core cycles, which at 64 times spans four APB
+cycles, so the APB side's two-flop synchronizer of ``CORE_RESET`` sees it.
+Outside the ratio the handshakes can lose a commit's geometry, return one
+counter's snapshot for another, or leave ``SLOT_FULL`` at 1 until an APB
+reset.
 
 Each reset pin passes a two-flop synchronizer whose flops assert
 asynchronously, and then two plain flops, so the domain's reset is asserted
@@ -1322,7 +1337,12 @@ The starting utilization is 52.00% and the die's aspect is within 0.2% of
 3.5. The floorplan script places into the fixed outline and reports the
 starting utilization that the netlist gives (``floorplan.rpt`` of the
 floorplan stage). A later synthesis result therefore moves the utilization,
-not the outline, and the floorplan check in CI fails when the utilization
-leaves 52% by more than half a point. The specification's limits hold the
-die area between 46,850 and 46,900 um2.
+not the outline. The floorplan check fails when the utilization leaves 52%
+by more than half a point, for every revision up to 1000b (1000 and 1000b
+start at 52.23%). Revision 1000c, and 1000d, a metal-only change on its
+layout, are held to 1000c's own start of 50.12% instead, because its
+register clock gates replace about 9,000 enable multiplexers in the same
+outline, and reaching 52% would take cells added to reach a size. Both miss
+the required 52% start, which the README lists. The specification's limits hold the die area between
+46,850 and 46,900 um2.
 

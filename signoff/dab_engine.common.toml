@@ -30,14 +30,14 @@ reason = "level flags of four-phase handshakes, each into a two-flop synchronize
 scheme = "qualified"
 from = ["u_regs.shape_w", "u_regs.shape_h", "u_regs.origin_x", "u_regs.origin_y", "u_regs.window_w", "u_regs.window_h", "u_regs.base"]
 to = ["u_cfg_sync.slot_*"]
-reason = "the APB side refuses geometry writes from the commit until the acknowledge returns, so the fields are stable when the core samples them"
+reason = "the APB side refuses geometry writes from the commit until the acknowledge returns, so with core_clk at 5 to 64 times apb_clk the fields are stable when the core samples them"
 
 # counter index into the core, and the snapshot back, each held through its handshake
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.count_index"]
 to = ["u_cnt_sync.snapshot"]
-reason = "the index is written with the request and held until the acknowledge returns"
+reason = "the index is written with the request and, with core_clk at 5 to 64 times apb_clk, held until the acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"

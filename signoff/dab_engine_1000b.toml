@@ -41,7 +41,7 @@ from = ["u_regs.count_clear", "u_regs.count_index"]
 to = ["u_sample_out.count_samples", "u_sample_out.count_queries", "u_sample_out.count_out_of_window",
     "u_sample_out.count_invalid", "u_window_ctl.count_windows", "u_value_load.load_errors",
     "u_query_in.query_errors", "u_drain.count_drains"]
-reason = "the flag and the index are set at the start of a counter read, before the request rises, and held until the acknowledge returns; the core acts on them only in the first cycle in which its synchronized request is high and its acknowledge low, and an APB reset leaves both as they are"
+reason = "the flag and the index are set at the start of a counter read, before the request rises, and, with core_clk at 5 to 64 times apb_clk, held until the acknowledge returns; the core acts on them only in the first cycle in which its synchronized request is high and its acknowledge low, and an APB reset leaves both as they are"
 
 # the drain's state, into the apb domain for STATUS
 [[crossing]]
