@@ -53,6 +53,24 @@ dab_engine-1000c,setup_slack_ns,0.039023
 dab_engine-1000c,synth_cells,64249
 dab_engine-1000c,timed_endpoints,73590
 dab_engine-1000c,wire_length_um,667664
+dab_engine-1000d,bench_cycles,34925
+dab_engine-1000d,bench_drain_cycles_max,1023
+dab_engine-1000d,bench_sample_rate_pct,99.67
+dab_engine-1000d,bench_single_drain_cycles_max,1023
+dab_engine-1000d,bench_single_sample_rate_pct,99.65
+dab_engine-1000d,cell_area_um2,12650
+dab_engine-1000d,core_area_um2,44643.7
+dab_engine-1000d,die_area_um2,46873.6
+dab_engine-1000d,excepted_endpoints,2472
+dab_engine-1000d,exceptions,12
+dab_engine-1000d,hold_slack_ns,0.015001
+dab_engine-1000d,max_delays_ns,11
+dab_engine-1000d,period_ns,1
+dab_engine-1000d,power_mw,112.413
+dab_engine-1000d,setup_slack_ns,0.039023
+dab_engine-1000d,synth_cells,63999
+dab_engine-1000d,timed_endpoints,73590
+dab_engine-1000d,wire_length_um,667711
 dab_engine-870,bench_cycles,34925
 dab_engine-870,bench_drain_cycles_max,1023
 dab_engine-870,bench_sample_rate_pct,99.67
