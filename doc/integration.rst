@@ -9,7 +9,7 @@ Ports, beats and registers are specified in the interface document.
 Revisions
 ---------
 
-Seven revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
+Nine revisions are delivered. Release 1.0 holds the 870 MHz and 900 MHz
 revisions, and the cluster takes the one of its speed bin. Release 1.1 adds
 the 900f revision, the 900 MHz revision with the read-and-clear counters
 (``COUNTER_RC``) made by a functional ECO on its layout. Release 1.2 adds
@@ -24,14 +24,20 @@ scan chains stitched in leaf order and a third of the hold buffers, and the
 grade's hand-off from release 1.4 on. Release 1.5 adds revision 1000c, the
 grade's clock gating: the twice-patched copy synthesized again with 422
 register clock gates, which layout splits into 644 by register region, in
-the same floorplan. All eight
+the same floorplan. Release 1.6 adds revision 1000d, the grade's commit
+mend: a metal-only change on the 1000c layout that connects two of its
+spares, so that no APB access starts on the edge at which the APB domain
+enters reset. Its function is the twice-patched copy with a third patch
+(``eco/1000d.patch``). It is the grade's hand-off from release 1.6 on, and
+the only revision with the mend. All nine
 have the same outline, pins, pin order and macro placement, and the first
 five the same clock tree, which the sign-off configurations of the later
 revisions check (their ``[frozen]`` tables: against the 870 MHz layout,
-for 900m against the 900s layout with its base layers kept, and for 1000,
-1000b and 1000c against the 870 MHz layout for pins, pin order, outline and
-ports). The 870 MHz and 900 MHz revisions have the same
-netlist function, and so have 900f and 900s. Software tells the revisions
+for 900m against the 900s layout and for 1000d against the 1000c layout
+with their base layers kept, and for 1000, 1000b and 1000c against the
+870 MHz layout for pins, pin order, outline and ports). The 870 MHz and
+900 MHz revisions have the same netlist function, and so have 900f and
+900s. Software tells the revisions
 apart by ``ID``.
 
 .. list-table::
@@ -105,6 +111,14 @@ apart by ``ID``.
        the flow's report, 394.3 ps by the sign-off command), and 96 spare
        clusters (1,440 cells) with every register within 19.52 um of a spare
        of each kind
+   * - 1000d
+     - 0x0DAB0003
+     - 1,000.0 ps
+     - ``build/flow_1000c/16_deco``
+     - The 1000c base layers unchanged; a spare NAND2 and a spare inverter
+       connected (8 pin connections changed), which gate the start of
+       an APB access with the inverse of the APB reset synchronizer's stage
+       before its output
 
 Hand-off views
 --------------
@@ -123,8 +137,10 @@ its views (``build/flow/views``), ``build/handoff/900`` from the ECO layout
 (``build/flow_1000/15_spare``, views in ``build/flow_1000/views_1000``),
 and ``build/handoff/1000b`` from revision 1000b's spare stage
 (``build/flow_1000b/15_spare``, views in ``build/flow_1000b/views_1000b``),
-and ``build/handoff/1000c`` from revision 1000c's spare stage
-(``build/flow_1000c/15_spare``, views in ``build/flow_1000c/views_1000c``).
+``build/handoff/1000c`` from revision 1000c's spare stage
+(``build/flow_1000c/15_spare``, views in ``build/flow_1000c/views_1000c``),
+and ``build/handoff/1000d`` from revision 1000d's metal-only change
+(``build/flow_1000c/16_deco``, views in ``build/flow_1000c/views_1000d``).
 The folders hold the same files. The 900 MHz folder also holds the ECO in
 ``eco/``: the round script (``eco.tcl``), its repair step
 (``eco_steps.tcl``) and the log of the rounds (``rounds.rpt``). The 900f
@@ -137,7 +153,10 @@ log of its rounds, the list of every connection that it changed
 (``connections.rpt``) and both patches. Both hold the spare map (see
 "Spare cells"). The 1000 and 1000b folders hold their spare maps and both patches,
 which give their function, in ``eco/``, and so does the 1000c folder. The
-1000b and 1000c folders hold their scan
+1000d folder holds the three patches, the change's script (``deco.tcl``),
+its netlist change (``deco_edit.tcl``) and the list of every connection
+that it changed (``connections.rpt``) in ``eco/``, and its spare map less
+the two spares used. The 1000b, 1000c and 1000d folders hold their scan
 order (``chains.txt``, the tree stage's chain report: for each chain its
 clock and flops from scan input to scan output), which differs from the
 other revisions' order. A folder is
@@ -391,6 +410,17 @@ clock tree paths up to 22 ps longer and its outputs a median of 5 to 8 ps
 later at SS, and balances against 1000c's own views, which hold the
 outputs within their 40% and 50% budgets at 1.0 ns.
 
+Revision 1000d's arcs
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1000d has 1000c's layout with two spares connected on the path
+from ``apb_psel`` to the register file's start of an access. ``make
+grade-d-arcs`` compares its folder with 1000c's: the ``setup_rising`` arcs
+of ``apb_psel`` grow by 42 to 46 ps at SS, 27 to 30 ps at TT and 18 to
+21 ps at FF, within the 5 ns APB budget, and every other arc moves by
+0.23 ps or less (run ``d02``). A cluster balanced against 1000c's views
+needs no change for 1000d.
+
 Pin orders
 ----------
 
@@ -399,8 +429,8 @@ floorplan's pin report gives each revision's pin order file,
 ``doc/pin_order_870.csv``, ``doc/pin_order_900.csv``,
 ``doc/pin_order_900f.csv``, ``doc/pin_order_900s.csv``,
 ``doc/pin_order_900m.csv``, ``doc/pin_order_1000.csv``,
-``doc/pin_order_1000b.csv`` and ``doc/pin_order_1000c.csv``, the same order
-throughout, with each pin's
+``doc/pin_order_1000b.csv``, ``doc/pin_order_1000c.csv`` and
+``doc/pin_order_1000d.csv``, the same order throughout, with each pin's
 edge, position along the edge, direction, layer and center in um.
 ``make pin-order`` writes them again and checks every pin against the
 revision's DEF, and ``make handoff`` refuses a file that the report no
@@ -475,11 +505,12 @@ What the cluster provides
 -------------------------
 
 - ``core_clk`` at up to 870 MHz, 900 MHz for the 900 MHz, 900f, 900s and
-  900m revisions, or 1.0 GHz for the 1000 revision, and
-  ``apb_clk`` at up to 100 MHz, asynchronous to each other. The block's
-  own trees give a mean insertion delay of 375 ps on ``core_clk`` and
-  173 ps on ``apb_clk`` at SS, which the cluster's clock tree balances
-  against its own registers.
+  900m revisions, or 1.0 GHz for revisions 1000, 1000b, 1000c and 1000d,
+  and ``apb_clk`` at up to 100 MHz, asynchronous to each other. In
+  functional mode ``core_clk`` runs at 5 to 64 times the frequency of
+  ``apb_clk``. The block's own trees give the mean insertion delays at SS
+  in the table below, which the cluster's clock tree balances against its
+  own registers.
 - Supply on the M8 straps, which are the block's power pins (VDD and VSS,
   0.7 V).
 - Port timing within the specification's budgets: north ports 40% of the
@@ -494,6 +525,41 @@ What the cluster provides
 - ``scan_en`` and ``test_mode`` held at 0 in functional mode. In scan
   shift both are 1, both clocks run at up to 100 MHz, and the 16 chains
   run from ``scan_in`` to ``scan_out`` (chain 0 on ``apb_clk``).
+
+.. list-table:: Mean clock insertion delay at SS, from each layout's clock report (runs ``p03``, ``k01``, ``n05``, ``q02`` and ``d02``)
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk`` (ps)
+     - ``apb_clk`` (ps)
+   * - 870 MHz, 900 MHz
+     - 373.0
+     - 168.9
+   * - 900f
+     - 373.0
+     - 170.1
+   * - 900s
+     - 373.0
+     - 170.2
+   * - 900m
+     - 373.1
+     - 170.4
+   * - 1000
+     - 383.2
+     - 169.4
+   * - 1000b
+     - 372.3
+     - 152.6
+   * - 1000c
+     - 392.2
+     - 155.1
+   * - 1000d
+     - 392.2
+     - 155.1
+
+The sign-off command's own figures for the grade lie 2 to 5 ps above the
+flow's (387.4, 376.1 and 394.3 ps on ``core_clk`` for 1000, 1000b and
+1000c, and 1000d's is 1000c's).
 
 Power and drop
 --------------
@@ -609,8 +675,9 @@ value: the registers' clock pins draw 13.2 mW against 21.3 mW (runs
 query, draws an estimated 6.6 mW of logic power against 1000b's 10.0 mW,
 from the layout tool's power analysis with an idle gate-level run at TT
 (run ``q05``); both SRAM sets leak 1.5 mW besides, with their clocks held
-by the lane gates. From release 1.5 on, a cluster that takes the grade
-should take it as 1000c.
+by the lane gates. Revision 1000d has 1000c's layout, power and drop
+(112.4 mW, VDD 1.01%, VSS 1.05%, run ``d02``). From release 1.6 on, a
+cluster that takes the grade should take it as 1000d.
 
 The drops of the block and of the cluster grid above it add, so the
 cluster's grid must deliver the engine's current to the M8 straps with no

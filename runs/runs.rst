@@ -192,6 +192,26 @@ and the sign-off command's output for each sign-off run in
      - 0
      - 79,186
      - 12,650.0
+   * - ``d02``
+     - thrice-patched copy with 1000c's settings, laid out anew (commit ``e18ca88``, not kept)
+     - spares, 96 clusters on a 19 um grid
+     - +20.7
+     - 0
+     - +15.6
+     - --
+     - 0
+     - 74,534
+     - 12,329.7
+   * - ``d02``
+     - 1000d, metal-only change on ``q03``'s layout, two spares connected
+     - the change, routed
+     - +25.6
+     - 0
+     - +15.2
+     - --
+     - 0
+     - 79,186
+     - 12,650.0
 
 Sign-off runs
 -------------
@@ -200,8 +220,9 @@ Each is a whole run of the sign-off command on a routed GDS. Partial runs
 that decided something (``e01``, ``e02``, ``m01``, the grade's drop
 analysis ``k08``, the breakdown of revision 1000 ``n01``, the grid
 comparison ``n02``, the levers' power ``n04``, the gating census ``q01``,
-the tree builds ``q02``, the gating steps' power ``q04`` and the idle power
-estimate ``q05``) are in their own records,
+the tree builds ``q02``, the gating steps' power ``q04``, the idle power
+estimate ``q05`` and the commit mend's bench runs ``d01``) are in their own
+records,
 and so are the runs of the
 project's own checks (``g01``, ``h01`` to ``h04``, ``k04``) and of the
 900f and 900m benches (``b01``, ``b02``, and ``k06`` for the read_clear
@@ -396,3 +417,21 @@ run's stimulus at three core periods).
      - --
      - +49.2, +25.4, +25.4, +25.4, +25.4, +42.2, +44.3, +39.0
      - +15.3, +15.3, +15.3, +15.3, +15.3, +14.3, +16.5, +15.0
+   * - ``d02``
+     - ``d02``, 1000d's new layout (not kept), ``--record`` and ``--release``
+     - PASS, 29 and 30 passed
+     - --
+     - +20.0
+     - +15.4
+   * - ``d02``
+     - ``d02``, 1000d, ``--record``
+     - PASS, 29 passed
+     - --
+     - +39.0
+     - +15.0
+   * - ``d02``
+     - ``d02``, 1000d, ``--release``
+     - PASS, 30 passed
+     - --
+     - +39.0
+     - +15.0

@@ -22,8 +22,12 @@ core grid that feeds every macro channel, scan chains stitched in clock-leaf
 order and a third of the hold buffers. From release 1.4 on, 1000b is the
 grade's hand-off. Release 1.5 adds revision 1000c, the grade's clock
 gating: the twice-patched copy synthesized again with register clock gates
-and laid out in the same outline, macro columns and pins. From release 1.5
-on, 1000c is the grade's hand-off.
+and laid out in the same outline, macro columns and pins. Release 1.6 adds
+revision 1000d, the grade's commit mend: a metal-only change on the 1000c
+layout after which the register file starts no APB access on the edge at
+which the APB domain enters reset, so that a write takes effect only if
+its transfer completes. From release 1.6 on, 1000d is the grade's
+hand-off.
 
 ![routed layout by unit](doc/layout_design.png)
 
@@ -41,7 +45,50 @@ APB side of the change beside the register file at the west edge, and the
 clear decode and the gates in front of the 256 counter flops, which sit
 together by the counter snapshot's synchronizer.
 
-**Status: release 1.5, commit `44a9629`.** `make signoff` in a fresh
+**Status: release 1.6 in preparation.** Revision 1000d, the grade's
+commit mend, gives SIGNOFF PASS with `--record` and with `--release` at
+1.0 GHz (+39.0 ps setup, +15.0 ps hold, 112.4 mW with 31.42 mW of logic,
+1.05% drop), and its proof, own checks, cycle count (34,925) and hand-off
+folder pass, in the checkout and again in a clean clone of commit
+`5299126`, whose hand-off folder was built at `b79e226` and read back with
+that commit named (run `d02`). The eight revisions of release 1.5 keep their
+layouts and were not signed off again at this commit, and the release
+run, `make signoff` on all nine revisions in a clean clone (220 minutes for
+eight at release 1.5), was not made, so release 1.6 is not recorded.
+
+Revision 1000d carries the commit mend (design review D1, run `d01`). In
+every earlier revision, a write whose setup phase is sampled on the
+`apb_clk` edge at which the APB domain enters reset takes effect although
+`apb_pready` stays 0, and a `COMMIT` written so can swap a window in. In
+1000d no access starts on that edge, so a write takes effect only if its
+transfer completes. It is the only revision with the mend: the 870 MHz and
+900 MHz revisions keep the function that the requirements freeze, and
+900f to 1000c keep their layouts. Its function is the twice-patched copy
+with `eco/1000d.patch`, whose bench half adds the case to the `commits`
+run (`make deco-bench-bad`: the run fails on the twice-patched RTL and on
+an over-mend). Its layout is a metal-only change on 1000c's (`make
+grade-d`, `signoff/dab_engine_1000d.toml`): a spare NAND2 and inverter gate
+the start of an access, eight pin connections change, and 1000c's figures
+stay (3,230 hold buffers, 394.3 ps insertion by the sign-off). From release
+1.6 on, 1000d is the grade's hand-off. A first attempt laid the
+thrice-patched copy out anew with 1000c's settings; it signed off but
+ended with 3,441 hold buffers (target at most 3,393) and 400.1 ps
+insertion by the sign-off, and `make grade-d` at commit `e18ca88` builds
+it (run `d02`).
+
+Closed for release 1.6: revision 1000d's sign-off and `--release`, its
+targets, proof, own checks with their bad inputs, cycles and hand-off
+folder, the design review's D1 and D2, and the interface's clock ratio
+(`core_clk` at 5 to 64 times `apb_clk`, derived in `doc/plan.rst`) and
+register rules. Open: the release run; the required 52% starting
+utilization, which 1000c and 1000d miss at 50.12% (table below); the
+ratio's bounds, which the bench does not run (it runs 8.7 and 10 times);
+and the items of release 1.5 below.
+
+Release 1.5 is commit `44a9629` (run `s21`). Its record, as it stood at
+that release:
+
+`make signoff` in a fresh
 clone of that commit with an empty build folder rebuilt every layout of the
 eight revisions and exited 0 in 220 minutes (13,205 s, run `s21`):
 **SIGNOFF PASS on all eight revisions**, 870, 900, 900f, 900s, 900m, 1000
@@ -255,27 +302,28 @@ freeze (die 404.676 by 115.830 um, core inset 2.16 um, in
 
 ## Targets and results
 
-Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18`, release 1.3.1's run `s19`, release 1.4's run `s20` and release 1.5's run `s21` repeat; those of revision 1000 from runs `k01` to `k08`, those of revision 1000b from runs `n01` to `n05`, and those of revision 1000c from runs `q01` to `q05`, which run `s21` repeats.
+Figures of the five released revisions from the release 1.2 run `s16` (commit `90a1c44`), which release 1.3's run `s18`, release 1.3.1's run `s19`, release 1.4's run `s20` and release 1.5's run `s21` repeat; those of revision 1000 from runs `k01` to `k08`, those of revision 1000b from runs `n01` to `n05`, and those of revision 1000c from runs `q01` to `q05`, which run `s21` repeats, and those of revision 1000d from runs `d01` and `d02`.
 
-| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) | 1000b revision (the grade's power recovery, release 1.4) | 1000c revision (the grade's clock gating, release 1.5) |
-|---|---|---|---|---|---|---|---|---|---|
-| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) | +44.3 ps setup, +16.5 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, runs `n05`, `s20`) | +39.0 ps setup, +15.0 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, run `q03`) |
-| Hold buffers and logic power (the grade's new bases' own targets) | hold buffers at most 3,393 with +2 ps hold at FF; logic power at most 38.88 mW for 1000b, 36.84 mW for 1000c | -- | -- | -- | -- | -- | 6,786 hold buffers; 40.93 mW | 2,289 hold buffers, +16.5 ps; 40.12 mW (missed, run `n04`) | 3,230 hold buffers, +15.0 ps; 31.42 mW against 36.84 mW (runs `q03`, `q04`) |
-| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) |
-| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) | 83,272 (81,832 and 1,440 spare cells; revision 1000's synthesized netlist) | 79,186 (77,746 and 1,440 spare cells; 64,249 synthesized from the twice-patched copy with 422 register clock gates) |
-| Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind | 96 clusters, 18.11 um to a cluster, 19.52 um to the nearest spare of each kind | 96 clusters, 18.04 um to a cluster, 19.52 um to the nearest spare of each kind |
-| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins |
-| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns |
-| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns | 34,925 at 1.0 ns | 34,925 at 1.0 ns |
-| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% | 3.7% | 3.6% |
-| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% on VDD, 1.59% on VSS, at the top rails of two macro channels fed by one M5 strap of the net (run `k08`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (core grid with two strap pairs in every macro channel, runs `n02`, `n05`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (run `q03`) |
-| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 121.9 mW | 121.1 mW; logic 40.12 mW against 1000's 40.93 mW, target 38.88 mW missed after three attempts (run `n04`) | 112.4 mW; logic 31.42 mW against 1000b's 40.12 mW, target 36.84 mW met (runs `q03`, `q04`) |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | 99.8% lines, 99.8% branches at 1.0 ns (run `k07`) | 99.8% lines, 99.8% branches at 1.0 ns (run `n05`) | 99.8% lines, 99.8% branches at 1.0 ns (run `q03`) |
-| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `k07`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `n05`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `q03`) |
-| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps | its own tree, leaves at a fixed 50 ps slew aim: core 372.3 ps, skew 29.2 ps, ports within 9.6 ps; APB 152.6 ps | its own tree through 644 register clock gates: core 392.2 ps, skew 45.5 ps, ports within 18.5 ps; APB 155.1 ps |
-| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage in leaf order (668 links across leaves, from 6,078), 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage; every register gate opened by `scan_en` (a gate tied low fails the shift), 192 unused spare flops on no chain |
-| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) |
-| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-b-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL with its gates as enables (`make grade-c-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
+| Item | Target | 870 MHz revision | 900 MHz revision | 900f revision | 900s revision | 900m revision | 1000 revision (the 1 GHz grade) | 1000b revision (the grade's power recovery, release 1.4) | 1000c revision (the grade's clock gating, release 1.5) | 1000d revision (the grade's commit mend, release 1.6) |
+|---|---|---|---|---|---|---|---|---|---| --- |
+| Core clock | 870 MHz, then 900 MHz by ECO, and 1.0 GHz for the grade; setup and hold slack >= 0 at every corner | +49.2 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +25.4 ps setup, +15.3 ps hold | +42.2 ps setup, +14.3 ps hold at 1.0 GHz (SIGNOFF PASS and `--release`, runs `k07`, `s19`) | +44.3 ps setup, +16.5 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, runs `n05`, `s20`) | +39.0 ps setup, +15.0 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, run `q03`) | +39.0 ps setup, +15.0 ps hold in both modes at 1.0 GHz (SIGNOFF PASS and `--release`, run `d02`) |
+| Hold buffers and logic power (the grade's new bases' own targets) | hold buffers at most 3,393 with +2 ps hold at FF; logic power at most 38.88 mW for 1000b, 36.84 mW for 1000c | -- | -- | -- | -- | -- | 6,786 hold buffers; 40.93 mW | 2,289 hold buffers, +16.5 ps; 40.12 mW (missed, run `n04`) | 3,230 hold buffers, +15.0 ps; 31.42 mW against 36.84 mW (runs `q03`, `q04`) | 3,230 hold buffers, +15.0 ps; 31.42 mW against 36.84 mW (1000c's layout, run `d02`) |
+| ECO budget | at most 4% of the 870 MHz instances | -- | 7 cells added, none moved, resized or removed (0.008%) | both ECOs: 401 added, 8 removed, none moved or resized (0.47%) | three ECOs: 1,691 added, 8 removed, none moved or resized (1.97%) | no cell moved or resized and no master changed; the three spare flops renamed in place to their registers' names count as 3 removed and 3 added, hence the sign-off share of 0.0068% (6 of 87,911); base layers of 900s kept | -- (a new base; one ECO round at the ECO margins changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) | -- (a new base; the sign-off found no hold end under 2 ps, so the ECO round changed no cell) | metal-only on 1000c: 2 spares connected, 8 pin connections changed; no cell added, moved, resized or removed |
+| Placed cells | corrected plan about 86,200 (original estimate 52,000, ceiling 104,000) | 86,228 (72,791 synthesized, CHANNELS_PER_CYCLE = 1) | 86,235 | 86,621 (73,101 synthesized from the patched copy) | 87,911 (86,621 and 1,290 spare cells) | 87,911 (73,104 synthesized from the twice-patched copy) | 87,751 (86,311 and 1,440 spare cells; 73,494 synthesized from the twice-patched copy at 1.0 ns) | 83,272 (81,832 and 1,440 spare cells; revision 1000's synthesized netlist) | 79,186 (77,746 and 1,440 spare cells; 64,249 synthesized from the twice-patched copy with 422 register clock gates) | 79,186, 1000c's (1,438 spare cells left) |
+| Spare cells | every register within 20 um of a cluster (for 1000: of the nearest spare of each kind) | -- | -- | -- | 86 clusters, 19.33 um | 17 of them used, 1,273 left in the spare map | 96 clusters, 18.15 um to a cluster, 19.47 um to the nearest spare of each kind | 96 clusters, 18.11 um to a cluster, 19.52 um to the nearest spare of each kind | 96 clusters, 18.04 um to a cluster, 19.52 um to the nearest spare of each kind | 1000c's 96 clusters; a NAND2 and an inverter used, 1,438 spare cells left |
+| Die area | 46,850 to 46,900 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2 | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, same outline, macros and pins | 46,873.6 um2, 1000c's base layers |
+| Starting utilization | 52% in the outline fixed at RTL freeze (floorplan check: within half a point) | 52.00% | the 870 MHz floorplan | the 870 MHz floorplan | the 870 MHz floorplan | the 870 MHz floorplan | 52.23% | 52.23% (revision 1000's netlist) | 50.12%, missed: its register clock gates replace about 9,000 enable multiplexers in the fixed outline, and 52% would take cells added to reach a size; the floorplan check holds it to its own start | 50.12%, 1000c's floorplan, missed as for 1000c |
+| Sustained sample rate | at least 97% of the bank bound | 99.67% (bench), 99.65% one-sample queries | the same RTL | 99.67%, 99.65% | the 900f RTL | 99.67%, 99.65% | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns | 99.67%, 99.65% at 1.0 ns |
+| Workload cycles at gate level | equal on RTL and every netlist | 34,925 | 34,925 | 34,925 | 34,925 | 34,925 (`make cycles-check`) | 34,925 at 1.0 ns | 34,925 at 1.0 ns | 34,925 at 1.0 ns | 34,925 at 1.0 ns |
+| SLVT share | at most 25% (flow aim 20%) | 2.4% | 2.4% | 2.4% | 2.4% | 2.4% | 5.6% | 3.7% | 3.6% | 3.6% |
+| Static IR drop | at most 2% | 1.28% | 1.32% | 1.32% | 1.32% | 1.32% | 1.76% on VDD, 1.59% on VSS, at the top rails of two macro channels fed by one M5 strap of the net (run `k08`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (core grid with two strap pairs in every macro channel, runs `n02`, `n05`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (run `q03`) | 1.01% on VDD, 1.05% on VSS, target 1.2% on each (run `d02`) |
+| Power per engine (estimate, typical SRAM views) | -- | 112.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 114.0 mW | 121.9 mW | 121.1 mW; logic 40.12 mW against 1000's 40.93 mW, target 38.88 mW missed after three attempts (run `n04`) | 112.4 mW; logic 31.42 mW against 1000b's 40.12 mW, target 36.84 mW met (runs `q03`, `q04`) | 112.4 mW; logic 31.42 mW, target 36.84 mW met (run `d02`) |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.8% branches | the same RTL | 99.7% lines, 99.6% branches (patched copy) | the 900f copy | 99.7% lines, 99.6% branches (twice-patched copy) | 99.8% lines, 99.8% branches at 1.0 ns (run `k07`) | 99.8% lines, 99.8% branches at 1.0 ns (run `n05`) | 99.8% lines, 99.8% branches at 1.0 ns (run `q03`) | 99.8% lines, 99.8% branches at 1.0 ns, thrice-patched copy (run `d02`) |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | the same RTL | 93.3% (28 of 30), 90% (18 of 20) | the 900f copy | 93.3% (28 of 30), 90% (18 of 20) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `k07`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `n05`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `q03`) | 93.3% (28 of 30), 90% (18 of 20) at 1.0 ns, the same survivors (run `d02`) |
+| Clock trees | insertion at most 400 ps at SS, skew and port registers within 5% of the period | core 373.0 ps, skew 22.6 ps, ports within 8.0 ps; APB 168.9 ps | the same tree | the same tree, one APB sink added | the same tree; spare flops are no sinks | the same tree, one core and two APB sinks added | its own tree: core 383.2 ps, skew 24.4 ps, ports within 8.6 ps (bar 50 ps); APB 169.4 ps | its own tree, leaves at a fixed 50 ps slew aim: core 372.3 ps, skew 29.2 ps, ports within 9.6 ps; APB 152.6 ps | its own tree through 644 register clock gates: core 392.2 ps, skew 45.5 ps, ports within 18.5 ps; APB 155.1 ps | 1000c's tree: core 392.2 ps (394.3 ps by the sign-off), skew 45.5 ps, ports within 18.5 ps; APB 155.1 ps |
+| Scan | 16 chains that shift | 16 of 16 | 16 of 16 | 16 of 16 (chain 0 with the clear flag, 357 flops) | 16 of 16, 172 unused spare flops on no chain | 16 of 16 (chain 0 359 flops, one core chain 1,136), 169 unused spare flops | 16 of 16, 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage in leaf order (668 links across leaves, from 6,078), 192 unused spare flops on no chain | 16 of 16, stitched again in the tree stage; every register gate opened by `scan_en` (a gate tied low fails the shift), 192 unused spare flops on no chain | 16 of 16, 1000c's chains (no flop changed) |
+| Reset | no control output unknown after reset | 8 of 8 outputs and 32 gated control states known | the same RTL | 8 of 8 outputs and 32 gated control states known (patched RTL) | the 900f RTL | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (twice-patched RTL) | 8 of 8 and 32 known (thrice-patched RTL) |
+| Equivalence of the ECO netlist with its RTL | proved | -- | -- | proved equal to the patched RTL (`make feco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | SIGNOFF PASS of the equiv and rtl checks against the 900f synthesis and RTL | proved equal to the twice-patched RTL (`make meco-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL (`make grade-b-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the twice-patched RTL with its gates as enables (`make grade-c-equiv`), and SIGNOFF PASS of the equiv and rtl checks | proved equal to the thrice-patched RTL with its gates as enables (`make grade-d-equiv`), and SIGNOFF PASS of the equiv and rtl checks |
 
 The sign-off runs are recorded in `runs/`, with the figures of the last
 recorded runs in `runs/signoff.csv`. The sizes per unit and the reasons why
@@ -310,12 +358,12 @@ lane 1's gradient macro, and the busiest bins lie under the south pins.
 LEF abstract, Liberty at SS, TT and FF, flat netlists with and without
 physical cells, SPEF, a stand-alone SDC per mode and corner, the pin order, the ECO
 of every revision after the first, the map of the free spare cells for the
-900s, 900m, 1000, 1000b and 1000c revisions, and a manifest with checksums and the
-commit): `870`, `900`, `900f`, `900s`, `900m`, `1000`, `1000b` and
-`1000c`. The grade's hand-off is `1000c` from release 1.5 on: the same
-function, outline and pins as `1000` and `1000b`, with register clock gates
-and 8.7 mW less logic power than `1000b` on the workload, at the same drop.
-From release 1.4 to 1.5 it was `1000b`: the same function, netlist, outline
+900s, 900m, 1000, 1000b, 1000c and 1000d revisions, and a manifest with checksums and the
+commit): `870`, `900`, `900f`, `900s`, `900m`, `1000`, `1000b`, `1000c`
+and `1000d`. The grade's hand-off is `1000d` from release 1.6 on: 1000c's
+layout with the commit mend. In release 1.5 it was `1000c`, with register
+clock gates and 8.7 mW less logic power than `1000b` on the workload, at
+the same drop. From release 1.4 to 1.5 it was `1000b`: the same function, netlist, outline
 and pins as `1000`, with 0.7% more of the 2% drop budget left to the
 cluster. A release's folders are built in the release clone at the
 release commit, so that each manifest names that commit and a clean tree.
@@ -325,9 +373,10 @@ that names another commit, a dirty tree, or no commit that it can read.
 folders, the `ID` of each revision, the pin orders (`doc/pin_order_870.csv`,
 `doc/pin_order_900.csv`, `doc/pin_order_900f.csv`, `doc/pin_order_900s.csv`,
 `doc/pin_order_900m.csv`, `doc/pin_order_1000.csv`,
-`doc/pin_order_1000b.csv`, `doc/pin_order_1000c.csv`), the spare map and
-its use, power and drop, the grade's interface arcs against the 900m views,
-1000b's against 1000's and 1000c's against 1000b's, and what the cluster
+`doc/pin_order_1000b.csv`, `doc/pin_order_1000c.csv`,
+`doc/pin_order_1000d.csv`), the spare map and its use, power and drop, the
+grade's interface arcs against the 900m views, 1000b's against 1000's,
+1000c's against 1000b's and 1000d's against 1000c's, and what the cluster
 provides.
 
 ## Building
@@ -373,6 +422,14 @@ make grade-c-equiv-bad            # a split gate's enable moved to another unit'
 make grade-c-swap-cycles-bad      # the same bad netlist fails the workload at gate level (in own-checks-bad)
 make grade-c-drop-map             # 1000c's static drop map from its whole sign-off run
 make grade-c-arcs                 # 1000c's hand-off arcs against revision 1000b's
+make grade-d      # revision 1000d, the grade's commit mend: the metal-only change on 1000c's layout, in build/flow_1000c/16_deco
+make grade-d-synth                # the thrice-patched copy synthesized with 1000c's settings, which 1000d's sign-off compares with the RTL
+make grade-d-bench                # 1000d's bench at 1.0 ns (the sign-off command's lock, design and bench checks)
+make deco-bench-bad               # the commits run on the twice-patched RTL and on an over-mend, which it must fail
+make grade-d-checks               # the own checks on 1000d (grade-d-checks-bad: each on its bad input)
+make grade-d-equiv                # 1000d's netlist proved equal to the thrice-patched RTL with its gates as enables (grade-d-equiv-bad: a broken spare gate found)
+make grade-d-drop-map             # 1000d's static drop map from its whole sign-off run
+make grade-d-arcs                 # 1000d's hand-off arcs against revision 1000c's
 make idle-power   # an estimate of an idle engine's power on 1000b and 1000c, from an idle gate-level run
 make read-clear-periods           # the read_clear run of both patched copies at 1.0, 1.1111 and 1.1494 ns, before and after release 1.3.1
 make patch-check  # both patched copies against release 1.3's: RTL byte for byte, bench only in the read_clear run (patch-check-bad)
@@ -391,7 +448,7 @@ make design-picture               # the picture above
 
 `make ci` is the test command. It runs the sign-off command's lock check
 first, its lock, design, bench, mutant and coverage checks on release 1.0
-and on the newest patched copy, that of the 900m revision, its lock, design
+and on the twice-patched copy, that of the 900m revision, its lock, design
 and bench checks on the grade's configuration at 1.0 ns (`make
 grade-bench`), the flow through global placement with its
 constraint, macro and supply checks, the equivalence proof of that netlist
@@ -401,7 +458,9 @@ copy run in `make signoff`, which keeps continuous integration within
 about 20 minutes (1,066 s in a fresh clone of commit `ee396a2` with HOME
 unset, beside the release run and the hand-off build, with 36 s for the
 grade's bench; run `s20`). Revision 1000b needs no step of its own: its
-bench is the grade's.
+bench is the grade's. Revision 1000d's bench, the thrice-patched copy's at
+1.0 ns (`make grade-d-bench`), and its run on the two wrong copies
+(`make deco-bench-bad`) are steps of their own, at about 40 s and 10 s.
 
 `make signoff` counts the sign-off command's exit status. An OPEN verdict,
 whose failed items are all on the pending list, exits 0 too, so the step's
@@ -453,7 +512,16 @@ layout of `build/flow_1000/15_spare`, with a `[frozen]` table against the
 1000b is signed off with `signoff/dab_engine_1000b.toml`, which includes its
 own copy of those limits (`signoff/dab_engine_1000b.limits.toml`), reads
 the same design description and revision 1000's synthesis, and the layout
-of `build/flow_1000b/15_spare`, with the same `[frozen]` table. The checks that the sign-off
+of `build/flow_1000b/15_spare`, with the same `[frozen]` table. Revision
+1000c is signed off with `signoff/dab_engine_1000c.toml`, which reads the
+twice-patched copy's description at 1.0 ns, its own synthesis with register
+clock gates and the layout of `build/flow_1000c/15_spare`, with the same
+`[frozen]` table. Revision 1000d is signed off with
+`signoff/dab_engine_1000d.toml`, which reads the thrice-patched copy's
+description at 1.0 ns (`build/grade_d/design.json`, from the three patches),
+the synthesis of that copy with 1000c's settings and the layout of
+`build/flow_1000c/16_deco`, with a `[frozen]` table against 1000c's layout
+that keeps its base layers, pins, pin order, outline, ports and clock tree. The checks that the sign-off
 command does not make are the project's own (`make own-checks`,
 `make cycles-check`, `make handoff-check`), and each is seen to fail on a
 bad input (`make own-checks-bad`, `make handoff-check-bad`).
