@@ -168,11 +168,50 @@ clone:
        matches the layout, and the manifest names that commit and a clean
        tree
 
+The clone was then moved to commit ``f596dc4`` (records and notes only)
+and built the other revisions' stages (``make -j3 final eco feco spare meco
+grade grade-b``, 1,415 s). The fifteen DEFs of the 870 MHz chain
+(``2_floorplan`` to ``16_meco``) equal those of a rebuild of commit
+``d128254``, made before this work, byte for byte. Then, one at a time, the
+steps of ``make signoff``'s recipe other than the sign-off runs of 900s,
+900m, 1000 and 1000b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make patch-check``, ``make read-clear-periods``
+     - PATCH CHECK PASS; READ_CLEAR COUNTS PASS
+   * - ``make feco-bench``
+     - exit 0 (461 s)
+   * - ``make own-checks`` on ``12_final``, ``13_eco``, ``14_feco``,
+       ``15_spare`` and ``16_meco``; ``make grade-checks``,
+       ``grade-b-checks``, ``grade-c-checks``
+     - exit 0 each
+   * - ``make feco-equiv``, ``meco-equiv``, ``grade-equiv``,
+       ``grade-b-equiv``, ``grade-c-equiv``
+     - EQUIVALENT each
+   * - ``make cycles-check``
+     - 34,925 cycles in 15 runs, 1000d's two included (60 s)
+   * - ``make own-checks-bad``
+     - exit 0 (999 s), with ``deco-bench-bad``, ``grade-d-checks-bad`` and
+       ``grade-d-equiv-bad`` among its members
+   * - ``signoff run`` of 1000c, 870 MHz, 900 MHz and 900f
+     - SIGNOFF PASS each (29, 28, 29 and 29 passed; 924, 954, 878 and
+       863 s), each record check passing against ``runs/signoff.csv``
+
+Continuous integration (``.ci/run`` in a fresh clone of ``f596dc4`` with
+HOME unset) exited 0 in 967 s, beside the layout build above: lock 1 s,
+bench 350 s, meco-bench 338 s, grade-bench 28 s, grade-d-bench 29 s,
+deco-bench-bad 2 s, ci-flow 21 s, equiv 15 s, early 180 s, floorplan-check
+3 s.
+
 Not checked
 -----------
 
-The eight revisions of release 1.5 were not signed off again at the commits
-of this record, and ``make signoff`` on all nine revisions in a clean clone
-was not run. The proof of 1000c's own netlist against the thrice-patched RTL,
-which must differ, was not run; the proof's bad input is the broken spare
-gate above.
+``make signoff`` on all nine revisions in a clean clone, the release run,
+was not made, and the sign-off runs of 900s, 900m, 1000 and 1000b were not
+repeated at these commits. The proof of 1000c's own netlist against the
+thrice-patched RTL, which must differ, was not run; the proof's bad input
+is the broken spare gate above.

@@ -51,10 +51,14 @@ commit mend, gives SIGNOFF PASS with `--record` and with `--release` at
 1.05% drop), and its proof, own checks, cycle count (34,925) and hand-off
 folder pass, in the checkout and again in a clean clone of commit
 `5299126`, whose hand-off folder was built at `b79e226` and read back with
-that commit named (run `d02`). The eight revisions of release 1.5 keep their
-layouts and were not signed off again at this commit, and the release
-run, `make signoff` on all nine revisions in a clean clone (220 minutes for
-eight at release 1.5), was not made, so release 1.6 is not recorded.
+that commit named (run `d02`). In the same clone at `f596dc4` every
+revision's layout was built, and the steps of `make signoff` passed one by
+one: the patch check, the read_clear counts, the own checks of all nine,
+the six proofs, the cycle comparison (34,925 cycles in 15 runs), and the
+sign-off runs of 870, 900, 900f, 1000c and 1000d, each SIGNOFF PASS with
+its record check; `make own-checks-bad` passed too. The sign-off runs of 900s, 900m, 1000 and 1000b were not
+repeated, and the release run, `make signoff` on all nine revisions in a
+clean clone as one call, was not made, so release 1.6 is not recorded.
 
 Revision 1000d carries the commit mend (design review D1, run `d01`). In
 every earlier revision, a write whose setup phase is sampled on the
@@ -455,12 +459,12 @@ constraint, macro and supply checks, the equivalence proof of that netlist
 against the RTL, the early sign-off run on the placed design, and the
 floorplan and scan check. The same checks on the 900f revision's patched
 copy run in `make signoff`, which keeps continuous integration within
-about 20 minutes (1,066 s in a fresh clone of commit `ee396a2` with HOME
-unset, beside the release run and the hand-off build, with 36 s for the
-grade's bench; run `s20`). Revision 1000b needs no step of its own: its
-bench is the grade's. Revision 1000d's bench, the thrice-patched copy's at
-1.0 ns (`make grade-d-bench`), and its run on the two wrong copies
-(`make deco-bench-bad`) are steps of their own, at about 40 s and 10 s.
+about 20 minutes (967 s in a fresh clone of commit `f596dc4` with HOME
+unset, beside a layout build, with 28 s for the grade's bench; run `d02`).
+Revision 1000b needs no step of its own: its bench is the grade's.
+Revision 1000d's bench, the thrice-patched copy's at 1.0 ns (`make
+grade-d-bench`, 29 s), and its run on the two wrong copies (`make
+deco-bench-bad`, 2 s) are steps of their own.
 
 `make signoff` counts the sign-off command's exit status. An OPEN verdict,
 whose failed items are all on the pending list, exits 0 too, so the step's
