@@ -55,9 +55,9 @@ that commit named (run `d02`). In the same clone at `f596dc4` every
 revision's layout was built, and the steps of `make signoff` passed one by
 one: the patch check, the read_clear counts, the own checks of all nine,
 the six proofs, the cycle comparison (34,925 cycles in 15 runs), and the
-sign-off runs of 870, 900, 900f, 1000c and 1000d, each SIGNOFF PASS with
-its record check; `make own-checks-bad` passed too. The sign-off runs of 900s, 900m, 1000 and 1000b were not
-repeated, and the release run, `make signoff` on all nine revisions in a
+sign-off runs of 870, 900, 900f and 1000c (1000d's at `5299126`), each
+SIGNOFF PASS with its record check; `make own-checks-bad` passed too. The
+sign-off runs of 900s, 900m, 1000 and 1000b were not repeated, and the release run, `make signoff` on all nine revisions in a
 clean clone as one call, was not made, so release 1.6 is not recorded.
 
 Revision 1000d carries the commit mend (design review D1, run `d01`). In
