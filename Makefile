@@ -53,9 +53,12 @@ include scripts/handoff.mk
 .DELETE_ON_ERROR:
 
 # the steps of continuous integration in order, each with its time: the lock first, the benches of
-# the released RTL, of the twice-patched copy at 1.1494 ns and of the grade at 1.0 ns, and the
-# thrice-patched copy's bench at 1.0 ns with its run seen to fail without the third patch's mend
-CI_STEPS := lock bench meco-bench grade-bench grade-d-bench deco-bench-bad ci-flow equiv early floorplan-check
+# the released RTL, of the twice-patched copy at 1.1494 ns and of the grade at 1.0 ns, the
+# thrice-patched copy's bench at 1.0 ns with its run seen to fail without the third patch's mend,
+# and the benches of the released RTL and of the thrice-patched copy at CHANNELS_PER_CYCLE = 2,
+# seen to fail on a fault that only that setting elaborates
+CI_STEPS := lock bench meco-bench grade-bench grade-d-bench deco-bench-bad bench-setting2 bench-setting2-bad \
+	ci-flow equiv early floorplan-check
 # the project's locked files and pending rows against the specification's lock
 lock:
 	signoff lock
@@ -368,4 +371,5 @@ include scripts/restitch.mk
 include scripts/breakdown.mk
 include scripts/grade_c.mk
 include scripts/grade_d.mk
+include scripts/setting2.mk
 include scripts/idle.mk
