@@ -226,7 +226,8 @@ records,
 and so are the runs of the
 project's own checks (``g01``, ``h01`` to ``h04``, ``k04``) and of the
 900f and 900m benches (``b01``, ``b02``, and ``k06`` for the read_clear
-run's stimulus at three core periods).
+run's stimulus at three core periods), and of the benches at
+``CHANNELS_PER_CYCLE`` = 2 (``b03``).
 
 .. list-table::
    :header-rows: 1

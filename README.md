@@ -89,6 +89,22 @@ utilization, which 1000c and 1000d miss at 50.12% (table below); the
 ratio's bounds, which the bench does not run (it runs 8.7 and 10 times);
 and the items of release 1.5 below.
 
+The design is built at `CHANNELS_PER_CYCLE` = 1, and the sign-off
+command runs the bench at that setting only, so lines that only setting 2
+elaborates ran in no test. `make bench-setting2` runs copies of the bench
+at setting 2 (`scripts/bench_setting.py`) on the released RTL (its 11
+runs at 1.1494 ns) and on the thrice-patched copy (its 12 runs at
+1.0 ns): 22 pass (workload 18,536 cycles, 99.37% of the bank bound of 16
+cycles a sample), and the copy's read_clear run is a listed miss: 18
+`SAMPLES` read-and-clears meet a sample event, against the 24 that its
+stimulus goal asks, because at setting 2 the samples flow twice as fast
+past the 10 ns APB reads; its other checks pass. `make
+bench-setting2-bad` puts a fault that only setting 2 elaborates, the dot
+unit's partials taken one cycle early, into both RTL trees, and every run
+fails at the sample gradient port. Both are steps of continuous
+integration (run `b03`). The 900f and twice-patched copies, gate netlists,
+coverage and mutants are not run at setting 2.
+
 Release 1.5 is commit `44a9629` (run `s21`). Its record, as it stood at
 that release:
 
@@ -430,6 +446,8 @@ make grade-d      # revision 1000d, the grade's commit mend: the metal-only chan
 make grade-d-synth                # the thrice-patched copy synthesized with 1000c's settings, which 1000d's sign-off compares with the RTL
 make grade-d-bench                # 1000d's bench at 1.0 ns (the sign-off command's lock, design and bench checks)
 make deco-bench-bad               # the commits run on the twice-patched RTL and on an over-mend, which it must fail
+make bench-setting2               # the released RTL's and the thrice-patched copy's bench runs at CHANNELS_PER_CYCLE = 2 (one listed miss)
+make bench-setting2-bad           # the same runs with a fault that only setting 2 elaborates, which each must fail
 make grade-d-checks               # the own checks on 1000d (grade-d-checks-bad: each on its bad input)
 make grade-d-equiv                # 1000d's netlist proved equal to the thrice-patched RTL with its gates as enables (grade-d-equiv-bad: a broken spare gate found)
 make grade-d-drop-map             # 1000d's static drop map from its whole sign-off run
@@ -459,12 +477,16 @@ constraint, macro and supply checks, the equivalence proof of that netlist
 against the RTL, the early sign-off run on the placed design, and the
 floorplan and scan check. The same checks on the 900f revision's patched
 copy run in `make signoff`, which keeps continuous integration within
-about 20 minutes (967 s in a fresh clone of commit `f596dc4` with HOME
-unset, beside a layout build, with 28 s for the grade's bench; run `d02`).
+about 20 minutes (1,139 s in a fresh clone of commit `b1adadb` with HOME
+unset, the machine otherwise idle, with 34 s for the grade's bench and
+21 s for the two steps at `CHANNELS_PER_CYCLE` = 2; run `b03`).
 Revision 1000b needs no step of its own: its bench is the grade's.
 Revision 1000d's bench, the thrice-patched copy's at 1.0 ns (`make
 grade-d-bench`, 29 s), and its run on the two wrong copies (`make
-deco-bench-bad`, 2 s) are steps of their own.
+deco-bench-bad`, 2 s) are steps of their own, and so are the benches at
+`CHANNELS_PER_CYCLE` = 2 and their runs with a fault that only that setting
+elaborates (`make bench-setting2`, `make bench-setting2-bad`, about 10 s
+each, run `b03`).
 
 `make signoff` counts the sign-off command's exit status. An OPEN verdict,
 whose failed items are all on the pending list, exits 0 too, so the step's
